@@ -1,0 +1,69 @@
+Sampit-SBT design review
+========================
+
+The plan was reviewed before design work by engineers who had no part in it,
+against the requirements alone. Each finding below has the case that fails,
+its severity, the fix taken into the specification and the bench run or flow
+run that shows it. Bench runs are named as ``signoff`` names them
+(``test=NAME``). Severity is high where the block would miss a requirement or
+sign-off as planned.
+
+First review
+------------
+
+====  ========================================================  ========  ========================================================  =============================================
+ID    Failing case                                              Severity  Fix                                                       Covered by
+====  ========================================================  ========  ========================================================  =============================================
+R1    Cell estimates were low. Mapped on the slow library, the  High      Sine and cosine from a 12-bit phase with two 1,024-entry  Trial synthesis at 3, 4 and 5 channels
+      planned units came to about 43,000 cells at 4 channels,             quarter tables. ``CHANNELS`` chosen by cell and macro     (runs/trial_synthesis.rst)
+      so "nearest 31,000 cells" picked 3 channels and six                 area against the planned 1.7 mm2.
+      macros, which the floorplan did not cover.
+R2    A 48-bit ripple adder takes 8.13 ns at the slow corner,   Medium    Every 48-bit and 49-bit NCO addition is split into        Placed timing at the slow corner with no
+      so the NCO path needs 9.13 ns against 8.70 ns.                      halves with a registered carry. No multicycle exception.  exception on the NCO (runs/)
+R3    Predicts applied at "the next dump boundary" land on a    High      Predicts carry their target dump count. The dump count    ``test=predict``
+      boundary software cannot know; a 0.589-cycle phase step             is readable. A late predict is refused and flagged.
+      slips the arm half a cycle.
+R4    Adding the rate every sample gives a 2.94 Hz/s step,      Medium    The rate is added once a dump (5.7 mHz/s step).           ``test=predict``
+      coarser than the Earth-rotation Doppler rate.
+R5    An APB access whose setup phase falls in the reset        High      ``apb_pready`` resets low. An access phase without a      ``test=apb_reset``
+      release is missed, and a registered ready hangs the bus             seen setup phase gets one wait state and is answered
+      or answers with reset data.                                         normally.
+R6    ``presetn`` falling inside the core's capture window      High      Held-data registers take no reset and load only when      ``test=apb_reset``, ``test=core_reset``
+      clears the held word, so the core captures a mixed word.            their side starts a transfer. A reset clears only the
+      The same holds for the status snapshot on a core reset.             request or acknowledge.
+R7    The APB side sees ``rst_n`` late, so a write in that      High      A core write waits for the acknowledge and ends in        ``test=core_reset``, ``test=registers``
+      window completes OKAY and is applied after the reset;               PSLVERR when the core-reset flag rises first. The mirror
+      read-back then shows discarded values.                              is reset with the core, and a sticky status bit records
+                                                                          the reset.
+R8    Both stages of each reset synchronizer are scan flops,    High      In ``scan_mode`` each reset synchronizer passes its       Scan shift simulation through every chain on
+      so the first 0 shifted into a second stage resets the               reset pin straight through.                               the routed netlist (not yet run)
+      domain.
+R9    At 5 channels the macros do not fit two blocks and an     Medium    Queue depth 2 x ``CHANNELS``; the floorplan is derived    ``test=stall``
+      8-entry queue covers 1.6 dumps.                                     for the chosen count.
+R10   With the 8:1 mux at the voter, each pin channel sends     Medium    4:1 select inside each block and one shared write bus;    Global route of the placed design (runs/)
+      about 414 signals through a 40 um column gap of 166                 60 um column gap.
+      tracks.
+R11   The read-path margin used a 0.12 ns setup; a scan flop    Medium    Bank read register clocks arrive 0 to 0.3 ns after their  Clock script at every corner and sign-off
+      needs 0.30 ns, leaving 1.33 ns, half of which a 0.6 ns              macro's A_CLK.                                            setup slack on the A_DOUT paths (not yet run)
+      skew would take.
+====  ========================================================  ========  ========================================================  =============================================
+
+Second review
+-------------
+
+====  ========================================================  ========  ========================================================  =============================================
+ID    Failing case                                              Severity  Fix                                                       Covered by
+====  ========================================================  ========  ========================================================  =============================================
+S1    Arm phases kept modulo one cycle make (U + L) / 2 and (U  High      Every predict and loop phase keeps a whole-cycle bit      ``test=phase``, checked against the closed-
+      - L) / 2 jump half a cycle whenever one arm wraps.                  through every addition; sum and difference are formed     form phase advance as well as the model
+                                                                          with it and then halved.
+S2    A record built when its vote completes reads phases that  Medium    Both arm phases are latched at the last sample of the     ``test=gaps``
+      have advanced by a channel-dependent, gap-dependent                 dump, and the record is built from the latched values.
+      number of samples since the dump.
+S3    A core reset of a few ns lets the core apply a write      High      The core's internal reset and its flag last at least 16   ``test=short_reset``
+      that APB reports as failed, or clears the configuration             ``clk`` cycles, so the APB side always withdraws a
+      with no flag seen on the APB side.                                  waiting write before the core leaves reset.
+S4    After ``presetn`` alone the mirror reads 0 while the      High      The mirror is reloaded from the core's configuration by   ``test=apb_reset``
+      core runs on, so a read-modify-write of ``CTRL`` stops              the first status snapshot after the APB reset, and core
+      the other channels.                                                 register accesses wait until then.
+====  ========================================================  ========  ========================================================  =============================================

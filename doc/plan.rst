@@ -1,0 +1,383 @@
+Sampit-SBT specification
+========================
+
+Sampit-SBT is the carrier tracker of a deep-space ground receiver's baseband
+ASIC. It sits between the digital down-converter and the telemetry decoder and
+tracks the upper (U) and lower (L) telemetry sidebands of a suppressed-carrier
+downlink on three channels. Each channel takes every complex input sample, mixes
+it down once per sideband arm with an open-loop predict NCO plus a Costas loop
+NCO, integrates each arm over a dump of 512 samples, stores the arm prompts in a
+history of 1,024 dumps, votes over that history to resolve the half-cycle
+ambiguity between the two arms, and sends one 64-bit record per dump to the
+decoder. Software loads Doppler predicts and loop settings and reads status
+over APB.
+
+The block is placed flat on IHP SG13G2 with six 512x64 single-port SRAM
+macros (RM_IHPSG13_1P_512x64_c2_bm_bist), two for each channel's history. The core clock is 115 MHz (8.70 ns)
+and the APB clock 50 MHz, asynchronous to it. Ports, registers and the timing
+seen at the ports are given in the interface description (doc/interface.rst);
+this document gives the arithmetic, the pipeline and the physical plan.
+
+Units
+-----
+
+The channel count is the top-level parameter ``CHANNELS`` (3 to 5). The
+planned size was the area of about 31,000 cells and eight macros, about
+1.7 mm2, and ``CHANNELS`` is the count whose synthesized cell and macro area
+comes nearest that. Trial synthesis gave 1.71 mm2 at 3 channels, 2.20 mm2 at 4
+and 2.76 mm2 at 5 (runs/trial_synthesis.rst), so ``CHANNELS`` is 3 and the
+planned cell count is corrected to about 54,000. There are ``2*CHANNELS`` arms
+(6), ``ceil(CHANNELS/2)`` mixers (2) and ``2*CHANNELS`` history banks (6). The
+RTL still elaborates at 3 to 5 channels.
+
+==================  =========  ==============================================================
+Unit                Instances  Function
+==================  =========  ==============================================================
+``sbt_sample_in``   1          Input register, sample spacing check, sample and dump
+                               counters, dump sequencer, channel activity flags
+``sbt_mixer``       2          Sine and cosine generation and pipelined 12x14 complex
+                               multiply, one arm per cycle
+``sbt_channel``     3          One channel under its own clock gate, holding the units below
+``sbt_nco``         3          Predict and loop NCOs of both arms of a channel
+``sbt_integrator``  6          Integrate-and-dump I and Q accumulators of one arm
+``sbt_costas``      3          Phase detector, loop filter and lock detector of both arms
+``sbt_combiner``    3          Phase latches and record assembly of one channel
+``sbt_history``     1          Bank wrappers, write buses, bank read registers, 6:1 read mux
+``sbt_voter``       1          Read schedule, two 16x16 multipliers, correlation, decisions
+``sbt_records``     1          Record queue, valid/ready output, drop counters
+``sbt_apb``         1          APB slave, register bank, predict staging, configuration mirror
+``sbt_cdc``         1          Reset synchronizers, configuration and status handshakes,
+                               core copies of configuration and pending predicts
+Wrappers                       ``sbt_sram_512x64``, ``sbt_clock_gate``, ``sbt_sync``,
+                               ``sbt_reset_sync``
+==================  =========  ==============================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers.
+
+Samples, dumps and the dump sequencer
+-------------------------------------
+
+``smp_valid``, ``smp_i`` and ``smp_q`` are registered at the port. A sample
+whose ``smp_valid`` is sampled at a rising edge is accepted when no sample was
+accepted at any of the three edges before it, and the core is out of reset.
+Every channel takes every accepted sample. A ``smp_valid`` that is not
+accepted is dropped for every channel and counted in the overrun counter
+(16 bits, saturating). Gaps between samples are allowed.
+
+Every 512 accepted samples form a dump. The dump count (16 bits, wrapping)
+numbers the dumps from 0 after a core reset. Call the edge at which the last
+(512th) sample of dump n is sampled at the port edge E(n). The accepted sample
+is registered one edge later, and the clock cycle that starts at edge
+E(n) + 1 + k is dump cycle k of the dump processing of dump n. The dump count
+reads n + 1 from dump cycle 0 on. Every unit times its dump processing from
+this sequencer, so all channels dump on the same sample:
+
+================  ===================================================================
+Dump cycle        Event
+================  ===================================================================
+0                 Dump event: channel activity flags, predicts and loop frequencies
+                  switch to the new dump
+up to 16          Prompts of every arm registered
+16 to 24          Costas loop and lock detector update of every arm
+24 + c            History write of channel c
+40 + 256c + j     Voter address register loads read j (0 to 255) of channel c
+44 + 256c + j     Voter data register loads that read
+308 + 256c        Decision of channel c updated
+312 + 256c        Record of channel c enters the record queue
+================  ===================================================================
+
+The next dump event comes at least 2,048 cycles later, so the voting of
+every channel (768 read cycles at 3 channels, 1,280 at 5) ends well before the
+next history write.
+
+Channel activity
+~~~~~~~~~~~~~~~~
+
+Software enables channels in the ``CTRL`` register. At each dump event the
+core's copy of ``CTRL`` decides which channels are active in the new dump. A
+channel that becomes active starts from a cleared state: phases, frequencies,
+loop state, lock filters, decision and fill count are zero, unless a predict
+for that arm loads at the same dump event. A channel that is active in dump n
+writes, votes and sends a record for dump n, even when it is disabled from
+dump n + 1 on. An inactive channel holds its state with its clock stopped.
+
+NCOs
+----
+
+Each arm a has a predict phase P, frequency F and rate R, and a loop phase
+Lph and loop frequency Lf. Phases are 49 bits: a 48-bit fraction of a cycle
+(bits 47:0) with one whole-cycle bit above it (bit 48), so a phase counts
+modulo two cycles. Frequencies and rates are 48-bit two's-complement values in
+units of 2^-48 cycle per sample, sign-extended to 49 bits where they are added
+to a phase. All sums wrap.
+
+For each accepted sample k, in order, of every active channel:
+
+#. The arm phase used for the sample is theta = P + Lph (mod 2^49).
+#. After the sample, P = P + F and Lph = Lph + Lf.
+#. After the last sample of a dump, in this order: the record phase of the
+   arm is latched as theta[48:32] of that last sample; F = F + R (mod 2^48);
+   if a predict for the arm applies at the new dump, P, F and R take the
+   predict's values instead; Lf takes the value that the loop computed from
+   the dump before the one just ended.
+
+The rate is added once a dump, which gives a rate step of 5.7 mHz/s. Predicts
+are staged over APB with the dump count at which they apply, and they replace
+P, F and R for the first sample of that dump, so software knows the sample
+that a predict belongs to. A predict that arrives at the core when the dump
+count already equals or has passed its target (target minus dump count,
+modulo 2^16, is 0 or at least 2^15) is refused and flagged. One predict can be
+pending for each arm; a later one for the same arm replaces it. A pending
+predict is used at its dump event if the channel is active in the new dump,
+and discarded otherwise.
+
+Every 48-bit or 49-bit addition completes within one cycle with no multicycle
+exception. Each arm is updated at most once every four cycles, so the NCO
+splits each addition into a low half of 25 bits and a high half of 24 bits
+with a registered carry, and the next theta is ready before the next sample.
+
+Sine and cosine
+---------------
+
+The phase index is p = theta[47:36], 12 bits, which stands for the angle
+2 pi (p + 0.5) / 4096. A quarter-wave table holds
+S(i) = round(8191 sin(2 pi (i + 0.5) / 4096)) for i = 0 to 1023 (round half
+away from zero), 13 bits unsigned. With quadrant q = p[11:10] and index
+i = p[9:0]:
+
+======  ==============  ==============
+q       sine            cosine
+======  ==============  ==============
+0       S(i)            S(1023 - i)
+1       S(1023 - i)     -S(i)
+2       -S(i)           -S(1023 - i)
+3       -S(1023 - i)    S(i)
+======  ==============  ==============
+
+Sine and cosine are 14-bit two's-complement values. Each mixer holds two
+copies of the table in logic, one for each index. The table module is
+generated by a script that is committed beside it. Phase truncation to 12 bits
+leaves spurs near -72 dBc.
+
+Mixer
+-----
+
+Mixer m serves arms 4m to 4m + 3, which are channel 2m U, channel 2m L,
+channel 2m + 1 U and channel 2m + 1 L, one arm per cycle in the four cycles
+after a sample is accepted (slots 0 to 3). At 3 channels the second mixer
+serves channel 2 in slots 0 and 1, and its slots 2 and 3 carry no arm. A mixer is clock-gated off when neither of its channels
+is active.
+
+The sample x = I + jQ (12-bit two's complement each) is multiplied by the
+conjugate oscillator cos - j sin:
+
+* mixed I = (I cos + Q sin + 512) >>> 10
+* mixed Q = (Q cos - I sin + 512) >>> 10
+
+The products are 26 bits and their sums 27 bits. The magnitude of the sums is
+at most 2048 sqrt(2) x 8191, so the 16-bit results never overflow and are not
+saturated. The mixer has two register stages for sine and cosine and two for
+the multiply, and a fixed latency.
+
+Integrate and dump
+------------------
+
+Each arm adds its mixed I and Q into 25-bit accumulators over the 512 samples
+of a dump. At the end of the dump the prompts are I = accI >>> 9 and
+Q = accQ >>> 9 (16 bits, floor), and the accumulators restart with the first
+sample of the next dump.
+
+Costas loop
+-----------
+
+The loop of each arm runs once a dump, on the prompts of the dump just ended,
+for channels that were active in it. The design follows the multiplier-free
+loop filter of the reference document (FPGA based Telecommand Receiver Module
+for Microsatellites, section 3): every gain is an arithmetic right shift.
+
+* Detector: e = Q when I >= 0, else e = -Q (17 bits).
+* Error scale: E = e << 24, as a 48-bit signed value.
+* Second integrator: i2 = i2 + (E >>> k3).
+* First integrator: i1 = i1 + (E >>> k2) + i2, with the new i2.
+* Loop frequency: Lf_next = i1 + (E >>> k1), with the new i1.
+
+i1, i2 and Lf_next are 48 bits and wrap. The two filter integrators and the
+loop NCO's phase accumulator are the three integrators of a third-order loop.
+The shifts k1, k2 and k3 (0 to 31) are programmable for each channel and
+apply to both of its arms. Lf_next becomes the arm's Lf at the next dump
+event, so the loop frequency computed from dump n is used for every sample of
+dump n + 2.
+
+The lock detector filters d = abs(I) - abs(Q) (18 bits) as
+lk = lk + ((d - lk) >>> kl) with an 18-bit lk, and the arm is locked while
+lk > LOCK_T, a 16-bit signed threshold of the channel. kl (0 to 15) is
+programmable for each channel.
+
+History
+-------
+
+Each channel's history is 1,024 entries of 64 bits, {I_U, Q_U, I_L, Q_L}
+from bit 63 down, the prompts as integrated. Entry k of channel c lies in
+bank 2c + k[9] at row k[8:0]. At dump cycle 24 + c, channel c writes the
+entry n mod 1024 of dump n if it was active in dump n, and its fill count
+(11 bits) increases by one up to 1,024. The fill count is cleared when the
+channel becomes active and at a core reset.
+
+The banks of each macro block share one write bus, since writes never overlap
+reads. Each bank has a bank read register beside its pins, clocked only when
+its bank is read. The read path has four register stages from the voter's
+address register to its data register:
+
+====  ========================================================  ====================
+Edge  Register                                                  Place
+====  ========================================================  ====================
+0     Voter address register (bank, row, valid)                 Voter
+1     Addressed macro samples A_ADDR, A_MEN and A_REN            Macro
+2     A_DOUT captured in the bank read register                 Beside the macro
+3     4:1 select within a block, then 2:1 between blocks         Mux register
+4     Voter data register                                       Voter
+====  ========================================================  ====================
+
+The macro's A_DLY is tied to 1, its bit mask to ones and its BIST inputs to 0.
+While ``scan_en`` is high the wrapper holds A_MEN low, so shifting never
+writes a macro.
+
+Voter
+-----
+
+For channel c, active in dump n, the voter reads entries n, n - 4, ...,
+n - 1020 (mod 1024), one a cycle, j = 0 to 255. Entry n - 4j takes part only
+when 4j is less than the channel's fill count after this dump's write. The
+correlation is
+
+C = sum over those entries of (I_U I_L + Q_U Q_L)
+
+in a 42-bit signed accumulator. With T = 256 x ``VOTE_T`` (unsigned), the
+decision is set when C < -T, cleared when C > T, and held otherwise. The
+decision is cleared when the channel becomes active and at a core reset. A
+set decision adds half a cycle to the lower arm's phase before the combiner,
+because the two loops have then settled half a cycle apart.
+
+Records
+-------
+
+At dump cycle 312 + 256c the combiner of channel c, if active in dump n,
+forms its record from the latched record phases phi_U and phi_L (17 bits
+each), the prompts, the lock flags after this dump's update and the decision
+d just updated:
+
+* phi_L' = phi_L + 2^15 x d (mod 2^17), I_L' = -I_L when d is set, else I_L
+* carrier = ((phi_U + phi_L') mod 2^17) >> 1
+* subcarrier = ((phi_U - phi_L') mod 2^17) >> 1
+* combined = (I_U + I_L') >>> 1
+
+Because the phases keep their whole-cycle bit, carrier and subcarrier phase
+move continuously when an arm's fraction wraps. The record layout is given in
+the interface description. The record queue holds 2 x ``CHANNELS`` records,
+which covers two dumps of backpressure.
+
+Configuration and status crossings
+----------------------------------
+
+APB registers live in the ``pclk`` domain. Configuration reaches the core
+through a four-phase request/acknowledge handshake with the data held stable
+(a qualified crossing), and status returns through a snapshot handshake that
+the APB side repeats continuously. The held-data registers of both handshakes
+take no reset and load only when their own side starts a transfer. The
+request and acknowledge synchronizers take no reset either, so that after a
+reset of one side they show the other side's true level within two cycles. A
+sender's reset clears only its request or acknowledge, and the receiver loads
+only on the rising edge of its synchronized request. A sender leaving reset
+starts a transfer only once it sees the synchronized acknowledge low.
+
+The core holds its own copy of every configuration register and the pending
+predicts. The APB side keeps a mirror of the core copies, updated when the core
+acknowledges a write, reloaded from the first status snapshot after an APB
+reset, and set to the reset values when the core-reset flag is seen. Until the
+reload is done, accesses to core registers wait.
+
+Resets
+------
+
+Each domain has an asynchronous reset with a synchronized release. A reset
+clears only its own domain.
+
+* ``rst_n`` resets the core. Its internal reset is released 2 cycles after
+  ``rst_n`` rises plus 16 more, so even a short pulse gives at least 16 clock
+  cycles of internal reset. The APB side therefore always sees the core-reset
+  flag and withdraws a waiting write before the core leaves reset. A core reset
+  returns every channel to idle and clears the sample and dump counters, the
+  fill counts, the record queue, the decisions and the core copies of the
+  configuration. While the core is in reset ``smp_valid`` is ignored and
+  ``rec_valid`` is low.
+* ``presetn`` resets the APB side. The core keeps running on its last
+  configuration.
+
+In ``scan_mode`` each reset synchronizer passes its reset pin straight
+through, so shifting through its flops never resets the domain.
+
+Clocks, modes and test
+----------------------
+
+==========  ==========  =======================  ===================
+Clock       Port        Period                   Domain
+==========  ==========  =======================  ===================
+``clk``     ``clk``     8.70 ns                  Core, macros
+``pclk``    ``pclk``    20 ns, asynchronous       APB
+==========  ==========  =======================  ===================
+
+In mode ``func``, ``scan_en`` and ``scan_mode`` are 0. In mode ``shift`` both
+are 1 and both clocks run at 25 MHz (40 ns). Setup uncertainty is 0.26 ns and
+hold uncertainty 0.05 ns in both modes. Every flop is a scan flop. Chains 0 to
+6 hold the ``clk`` flops, balanced, and chain 7 the ``pclk`` flops, so no
+chain changes clock. Chains are stitched by location after the first global
+placement and never end on a synchronizer's first stage. Clock gates are
+sg13g2_slgcp_1 cells with their test enable on ``scan_en``: one per channel,
+one per mixer (on when either of its channels is active) and one per bank read
+register.
+
+Read path margin
+~~~~~~~~~~~~~~~~
+
+The binding stage of the history read is edge 1 to 2. A_CLK to A_DOUT is
+6.49 ns at the slow corner, 6.81 ns with the 5% derate. With 0.26 ns of
+uncertainty and the 0.30 ns setup of a scan flop, 8.70 - 6.81 - 0.26 - 0.30 =
+1.33 ns are left for wire and clock skew. The bank read registers must
+therefore sit within about 50 um of their macro's pins, and their clock must
+arrive no earlier than their macro's A_CLK and at most 0.3 ns after it. A_DOUT
+changes at least 2.3 ns after A_CLK at the fast corner, so hold is safe.
+Edges 0 to 1 and 2 to 3 have over 5 ns to spare for the long wires.
+
+Floorplan
+---------
+
+With A_std the standard-cell area of the synthesized netlist, every flop
+counted at its scan flop's area, and 900,614 um2 of macros
+(6 x 784.48 x 191.34 um), the core area is (A_std + 900,614) / 0.52 with a
+width of 1.5 times the height. Trial synthesis gave A_std = 922,451 um2, so the
+core is about 2,290 x 1,527 um. The outline is fixed at RTL freeze.
+
+Each channel's two banks form a facing pair: two macros, one above the other,
+whose pin edges face each other across a pin channel about 80 um high. The
+bank read registers and the port mux of the pair sit in that channel under
+its pins. Channels 0 and 1 form the north block, two pairs side by side with a
+60 um column gap, against the north edge. Channel 2 forms the south block, one
+pair against the south edge, centred under the north block's column gap. Each
+block selects among its banks inside its pin channel and shares one write bus,
+so only about 160 signals cross between a block and the middle band. The north
+block starts about 500 um from the west edge, which leaves a west region for
+the sample input, the mixers and the APB register bank. The middle band, about
+600 um high, holds the channels, the voter and the record queue. The APB and
+test pins sit on the north edge over the west region, and the record pins on
+the east edge in the middle band.
+
+The power grid uses Metal1 rails, TopMetal1 vertical straps over the whole
+core, which are also the block's supply pins, and Metal5 horizontal straps
+over the macros that cross their Metal4 supply stripes. TopMetal2 is left to
+the chip. Signals route on Metal1 to Metal5.
+
+The clock enters at mid-height on the west edge. Insertion delay must stay
+within 2.7 ns and skew within 0.6 ns at the slow corner over every register
+and macro clock pin, because both neighbors' trees are balanced to that
+insertion delay.
