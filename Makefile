@@ -1,0 +1,214 @@
+# Sampit-SBT build
+
+BUILD = build
+STAMPS = $(BUILD)/stamps
+KIT = $(BUILD)/kit/sg13g2_sram
+KIT_MANIFEST = $(BUILD)/kit/manifest.txt
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/sbt_top.v
+FLOORPLAN_DIR = $(BUILD)/floorplan
+RESULTS = $(BUILD)/flow/results/ihp-sg13g2/sbt/base
+CHANNELS = 4
+TRIAL_CHANNELS = 3 4 5
+PIN_ORDER = flow/sbt.pins
+
+include tools/flow.mk
+-include tools/sim.mk
+
+RTL_FILES = $(call design_files,design.json)
+MACRO_LEF = $(KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+MACRO_SLOW_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl \
+    flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl flow/write_def.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/write_def.tcl flow/report_place.tcl
+OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
+    --macros RM_IHPSG13_1P_512x64_c2_bm_bist --scan-cells flow/scan_cells.txt
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE all ci kit synth synth-trial outline floorplan place groute check-floorplan \
+    check-floorplan-bad withdrawn-test equivalence early signoff-quick test pictures clean
+
+all: synth-trial place groute check-floorplan
+
+ci: kit synth floorplan place groute check-floorplan check-floorplan-bad withdrawn-test \
+    equivalence early signoff-quick test
+
+# Kit copy without the withdrawn macro
+kit: $(KIT_MANIFEST)
+
+$(KIT_MANIFEST): $(STAMPS)/kit.inputs
+	@flow/make_kit.sh $(BUILD)/kit
+	@cd $(BUILD)/kit && find sg13g2_sram -type f | sort | xargs sha256sum > manifest.txt
+
+$(STAMPS)/kit.inputs: FORCE
+	@flow/hash_inputs.sh $@ flow/make_kit.sh -- $(PDK_ROOT)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.inputs
+	@echo "synth: sbt_top with CHANNELS=$(CHANNELS), log in $(SYNTH_DIR)/synth.log"
+	@$(call synthesize,sbt_top,$(SYNTH_DIR),CHANNELS=$(CHANNELS),$(RTL_FILES),$(KIT)) || \
+	    { tail -5 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(OUTLINE) $@ | head -2
+
+$(STAMPS)/synth.inputs: $(KIT_MANIFEST) FORCE
+	@flow/hash_inputs.sh $@ $(RTL_FILES) constraints/sbt.sdc tools/synth.tcl $(KIT_MANIFEST) \
+	    -- CHANNELS=$(CHANNELS) '$(SYNTH_DONT_USE)' '$(SYNTH_VERSION)'
+
+# Trial synthesis at each channel count
+synth-trial: $(foreach count,$(TRIAL_CHANNELS),$(BUILD)/synth-trial/channels$(count)/outline.txt)
+	@for count in $(TRIAL_CHANNELS); do \
+	    echo "synth-trial: CHANNELS=$$count"; \
+	    cat $(BUILD)/synth-trial/channels$$count/outline.txt; \
+	done | tee $(BUILD)/synth-trial/summary.txt
+
+$(BUILD)/synth-trial/channels%/outline.txt: $(STAMPS)/trial%.inputs
+	@echo "synth-trial: sbt_top with CHANNELS=$*"
+	@$(call synthesize,sbt_top,$(BUILD)/synth-trial/channels$*,CHANNELS=$*,$(RTL_FILES),$(KIT)) || \
+	    { tail -5 $(BUILD)/synth-trial/channels$*/synth.log; exit 1; }
+	@$(OUTLINE) $(BUILD)/synth-trial/channels$*/sbt_top.v > $@
+
+$(STAMPS)/trial%.inputs: $(KIT_MANIFEST) FORCE
+	@flow/hash_inputs.sh $@ $(RTL_FILES) constraints/sbt.sdc tools/synth.tcl flow/outline.py \
+	    flow/scan_cells.txt $(KIT_MANIFEST) -- CHANNELS=$* '$(SYNTH_DONT_USE)' '$(SYNTH_VERSION)'
+
+# Outline from the synthesized netlist
+outline: $(FLOORPLAN_DIR)/outline.txt
+	@cat $<
+
+$(FLOORPLAN_DIR)/outline.txt: $(SYNTH_NETLIST) flow/outline.py flow/scan_cells.txt
+	@mkdir -p $(FLOORPLAN_DIR)
+	@$(OUTLINE) $(SYNTH_NETLIST) > $@
+
+# Floorplan, scan swap, pins, macros and power grid
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.inputs
+	@echo "floorplan: log in $(BUILD)/flow/floorplan.log"
+	@mkdir -p $(RESULTS)
+	@cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	@cp constraints/sbt.sdc $(RESULTS)/1_2_yosys.sdc
+	@$(ORFS) do-1_synth do-floorplan > $(BUILD)/flow/floorplan.log 2>&1 || \
+	    { tail -20 $(BUILD)/flow/floorplan.log; exit 1; }
+	@grep -h "scan_swap:\|pins:\|macro_place:\|rows:" $(BUILD)/flow/floorplan.log
+	@env SBT_ODB=$(RESULTS)/2_floorplan.odb SBT_DEF=$@ $(call pnr_script,flow/write_def.tcl) \
+	    > $(BUILD)/flow/floorplan_def.log 2>&1
+
+$(STAMPS)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
+	@flow/hash_inputs.sh $@ $(SYNTH_NETLIST) constraints/sbt.sdc flow/config.mk $(FLOORPLAN_SCRIPTS) \
+	    $(PIN_ORDER) flow/scan_cells.txt $(KIT_MANIFEST) -- '$(ORFS)' '$(PNR_VERSION)'
+
+# Placement, scan stitching and placed timing
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.def: $(STAMPS)/place.inputs
+	@echo "place: log in $(BUILD)/flow/place.log"
+	@$(ORFS) do-place > $(BUILD)/flow/place.log 2>&1 || { tail -20 $(BUILD)/flow/place.log; exit 1; }
+	@grep -h "scan_stitch:" $(BUILD)/flow/place.log
+	@env SBT_ODB=$(RESULTS)/3_place.odb SBT_DEF=$@ $(call pnr_script,flow/write_def.tcl) \
+	    > $(BUILD)/flow/place_def.log 2>&1
+	@env SBT_ODB=$(RESULTS)/3_place.odb SBT_SDC=$(RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SBT_LIBERTY="$(STD_SLOW_LIB) $(MACRO_SLOW_LIB)" $(call pnr_script,flow/report_place.tcl) \
+	    > $(BUILD)/flow/place_timing.rpt 2>&1
+	@grep -h "^place:\|^tns\|^wns\|^worst slack" $(BUILD)/flow/place_timing.rpt
+
+$(STAMPS)/place.inputs: $(RESULTS)/2_floorplan.def FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
+	    $(PLACE_SCRIPTS) -- '$(ORFS)' '$(PNR_VERSION)'
+
+# Global route judge
+groute: $(BUILD)/groute/judge.txt
+
+$(BUILD)/groute/judge.txt: $(STAMPS)/groute.inputs
+	@mkdir -p $(BUILD)/groute
+	@env SBT_ODB=$(RESULTS)/3_place.odb SBT_REPORT=$(BUILD)/groute/congestion.rpt \
+	    SBT_MACRO=RM_IHPSG13_1P_512x64_c2_bm_bist MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    $(call pnr_script,flow/groute_judge.tcl) > $(BUILD)/groute/groute.log 2>&1 || \
+	    { grep "groute_judge:" $(BUILD)/groute/groute.log; exit 1; }
+	@grep "groute_judge:" $(BUILD)/groute/groute.log | tee $@
+
+$(STAMPS)/groute.inputs: $(RESULTS)/3_place.def FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb flow/fastroute.tcl flow/groute_judge.tcl -- '$(PNR_VERSION)'
+
+# Floorplan and scan check of the placed design
+check_floorplan = env SBT_CONFIG=flow/config.mk SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
+    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/3_place.def \
+    SBT_STD_AREA=$$(sed -n 's/^SBT_STD_AREA = //p' $(FLOORPLAN_DIR)/outline.txt) \
+    $(OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
+	@$(call check_floorplan,$(PIN_ORDER)) > $(FLOORPLAN_DIR)/check.log 2>&1; \
+	    status=$$?; grep "^check" $(FLOORPLAN_DIR)/check.log; exit $$status
+
+check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
+	@echo "check-floorplan-bad: the check must refuse tests/cases/swapped_edges.pins"
+	@if $(call check_floorplan,tests/cases/swapped_edges.pins) > $(FLOORPLAN_DIR)/check_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: FAIL, the check passed a pin order with swapped edges"; exit 1; fi
+	@grep "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log | head -3
+	@grep -q "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log || \
+	    { echo "check-floorplan-bad: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-bad: pass, the check refused the swapped edges"
+
+# A build with the withdrawn macro must fail
+withdrawn-test: $(KIT_MANIFEST)
+	@echo "withdrawn-test: synthesizing tests/cases/withdrawn_macro.sv against the kit copy"
+	@if $(call synthesize,sbt_withdrawn_bank,$(BUILD)/withdrawn,,tests/cases/withdrawn_macro.sv,$(KIT)); then \
+	    echo "withdrawn-test: FAIL, the build with RM_IHPSG13_1P_2048x64_c2_bm_bist passed"; exit 1; fi
+	@grep -q "RM_IHPSG13_1P_2048x64_c2_bm_bist" $(BUILD)/withdrawn/synth.log || \
+	    { echo "withdrawn-test: FAIL, the build failed without naming the withdrawn macro"; exit 1; }
+	@echo "withdrawn-test: pass, the build with RM_IHPSG13_1P_2048x64_c2_bm_bist failed:"
+	@grep "RM_IHPSG13_1P_2048x64_c2_bm_bist" $(BUILD)/withdrawn/synth.log
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links, so it works in the real build folder.
+equivalence: $(BUILD)/equivalence/pass
+
+$(BUILD)/equivalence/pass: $(STAMPS)/equivalence.inputs
+	@set -e; folder=$$(realpath $(BUILD))/equivalence; \
+	rm -rf $$folder; mkdir -p $$folder/in; \
+	echo "equivalence: placed netlist against the RTL in $$folder"; \
+	env SBT_ODB=$(RESULTS)/3_place.odb SBT_NETLIST=$$folder/in/placed.v \
+	    $(call pnr_script,flow/write_netlist.tcl) > $$folder/netlist.log 2>&1; \
+	cp -R $(SYNTH_DIR)/stages $$folder/in/stages; \
+	( $(call equivalence,$$folder,$(realpath $(MACRO_SLOW_LIB)),$(abspath $(RTL_FILES)),CHANNELS=$(CHANNELS)) ) || \
+	    { tail -5 $$folder/equivalence.log; exit 1; }; \
+	tail -3 $$folder/equivalence.log | tee $@
+
+$(STAMPS)/equivalence.inputs: $(RESULTS)/3_place.def FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb $(RTL_FILES) flow/write_netlist.tcl tools/flow.mk \
+	    -- CHANNELS=$(CHANNELS) '$(EQUIVALENCE_VERSION)'
+
+# Sign-off on the placed design
+early: $(RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/sbt.toml --early $(RESULTS)/3_place.def
+
+signoff-quick:
+	$(SIGNOFF) run signoff/sbt.toml --only lock,design,bench
+
+# Testbench
+# tools/sim.mk names the bench's targets in BENCH_TARGETS.
+test: $(BENCH_TARGETS)
+	@test -n "$(BENCH_TARGETS)" || { echo "test: no testbench target, tools/sim.mk sets BENCH_TARGETS"; exit 1; }
+
+# Pictures of the floorplan and placement
+pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png
+
+define picture
+mkdir -p $(dir $(2)) && env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(1) SBT_IMAGE=$(2) \
+    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(2).log 2>&1
+endef
+
+$(BUILD)/pictures/floorplan.png: $(RESULTS)/2_floorplan.def flow/picture.tcl
+	@$(call picture,$<,$@)
+	@echo "pictures: $@"
+
+$(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	@$(call picture,$<,$@)
+	@echo "pictures: $@"
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

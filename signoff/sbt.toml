@@ -1,0 +1,82 @@
+# Sampit-SBT sign-off configuration
+
+include = "signoff/sbt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sbt_top.v"
+def = "build/flow/results/ihp-sg13g2/sbt/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/sbt/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbt.sdc"]
+
+# Scan data ports, whose budgets the developers set
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Functional ports during shift keep the sample and record budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+
+# Drive and load of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with scan_mode set, each reset synchronizer passes its reset pin straight through, so shifting never resets a domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets from outside pins, each released through its domain's two-flop reset synchronizer"
+
+# Handshake controls
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_request", "u_cdc.config_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge", "u_cdc.core_release"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, and the core reset flag, each into a two-flop synchronizer"
+
+# Held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_held_*"]
+reason = "the configuration word is held stable from a cycle before the request rises until the acknowledge returns, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_dump_count", "u_cdc.status_overrun_count", "u_cdc.status_lock_u", "u_cdc.status_lock_l", "u_cdc.status_decision", "u_cdc.status_late", "u_cdc.status_pending", "u_cdc.status_drop_count", "u_cdc.status_fill_count", "u_cdc.status_enable", "u_cdc.status_vote_threshold", "u_cdc.status_gain_k*", "u_cdc.status_lock_threshold"]
+reason = "the status snapshot is loaded only on a synchronized request and held until the APB side has seen the acknowledge"
