@@ -8,26 +8,34 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sbt_top.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
 RESULTS = $(BUILD)/flow/results/ihp-sg13g2/sbt/base
-CHANNELS = 4
+REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/sbt/base
+CHANNELS = 3
 TRIAL_CHANNELS = 3 4 5
 PIN_ORDER = flow/sbt.pins
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
 RTL_FILES = $(call design_files,design.json)
 MACRO_LEF = $(KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 MACRO_SLOW_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+MACRO_FAST_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+MACRO_TYP_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+VIEWS = $(BUILD)/views
 FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl \
-    flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/write_def.tcl flow/report_place.tcl
+    flow/macro_place.tcl flow/rows.tcl flow/history_registers.tcl flow/pdn.tcl flow/write_def.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl flow/report_place.tcl
+CTS_SCRIPTS = flow/post_cts.tcl flow/clock_arrival.tcl flow/check_clock.tcl flow/report_timing.tcl \
+    flow/write_def.tcl
 OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
     --macros RM_IHPSG13_1P_512x64_c2_bm_bist --scan-cells flow/scan_cells.txt
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all ci kit synth synth-trial outline floorplan place groute check-floorplan \
-    check-floorplan-bad withdrawn-test equivalence early signoff-quick test pictures clean
+    check-floorplan-bad withdrawn-test equivalence early signoff-quick test pictures clean cts grt route \
+    gds views
 
 all: synth-trial place groute check-floorplan
 
@@ -92,7 +100,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.inputs
 	@cp constraints/sbt.sdc $(RESULTS)/1_2_yosys.sdc
 	@$(ORFS) do-1_synth do-floorplan > $(BUILD)/flow/floorplan.log 2>&1 || \
 	    { tail -20 $(BUILD)/flow/floorplan.log; exit 1; }
-	@grep -h "scan_swap:\|pins:\|macro_place:\|rows:" $(BUILD)/flow/floorplan.log
+	@grep -h "scan_swap:\|pins:\|macro_place:\|rows:\|history_registers:" $(BUILD)/flow/floorplan.log
 	@env SBT_ODB=$(RESULTS)/2_floorplan.odb SBT_DEF=$@ $(call pnr_script,flow/write_def.tcl) \
 	    > $(BUILD)/flow/floorplan_def.log 2>&1
 
@@ -106,7 +114,7 @@ place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.def: $(STAMPS)/place.inputs
 	@echo "place: log in $(BUILD)/flow/place.log"
 	@$(ORFS) do-place > $(BUILD)/flow/place.log 2>&1 || { tail -20 $(BUILD)/flow/place.log; exit 1; }
-	@grep -h "scan_stitch:" $(BUILD)/flow/place.log
+	@grep -h "scan_stitch:\|port_buffers:" $(BUILD)/flow/place.log
 	@env SBT_ODB=$(RESULTS)/3_place.odb SBT_DEF=$@ $(call pnr_script,flow/write_def.tcl) \
 	    > $(BUILD)/flow/place_def.log 2>&1
 	@env SBT_ODB=$(RESULTS)/3_place.odb SBT_SDC=$(RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -131,6 +139,117 @@ $(BUILD)/groute/judge.txt: $(STAMPS)/groute.inputs
 
 $(STAMPS)/groute.inputs: $(RESULTS)/3_place.def FORCE
 	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb flow/fastroute.tcl flow/groute_judge.tcl -- '$(PNR_VERSION)'
+
+# Clock tree, timing repair and the clock check
+# $(1) database, $(2) constraints, $(3) optional parasitics.
+check_clock = env SBT_ODB=$(1) SBT_SDC=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(if $(3),SBT_SPEF=$(3)) \
+    SBT_LIBERTY="$(STD_SLOW_LIB) $(MACRO_SLOW_LIB)" $(call pnr_script,flow/check_clock.tcl)
+
+# Timing of a stage at the slow and the fast corner
+# $(1) database, $(2) report stem.
+define report_timing
+for corner in slow fast; do \
+    if [ $$corner = slow ]; then libs="$(STD_SLOW_LIB) $(MACRO_SLOW_LIB)"; \
+    else libs="$(STD_FAST_LIB) $(MACRO_FAST_LIB)"; fi; \
+    env SBT_ODB=$(1) SBT_SDC=constraints/sbt.sdc SBT_CORNER=$$corner SBT_LIBERTY="$$libs" \
+        PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,flow/report_timing.tcl) > $(2)_$$corner.rpt 2>&1 || exit 1; \
+    grep -h "^timing:\|^tns\|^wns\|^worst slack" $(2)_$$corner.rpt; \
+done
+endef
+
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.def: $(STAMPS)/cts.inputs
+	@echo "cts: log in $(BUILD)/flow/cts.log"
+	@$(ORFS) do-cts > $(BUILD)/flow/cts.log 2>&1 || { tail -20 $(BUILD)/flow/cts.log; exit 1; }
+	@env SBT_ODB=$(RESULTS)/4_cts.odb SBT_DEF=$@.new $(call pnr_script,flow/write_def.tcl) \
+	    > $(BUILD)/flow/cts_def.log 2>&1
+	@$(call report_timing,$(RESULTS)/4_cts.odb,$(BUILD)/flow/cts_timing)
+	@$(call check_clock,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.sdc) > $(BUILD)/flow/cts_clock.rpt 2>&1; \
+	    status=$$?; grep "^check_clock" $(BUILD)/flow/cts_clock.rpt; exit $$status
+	@mv $@.new $@
+
+$(STAMPS)/cts.inputs: $(RESULTS)/3_place.def FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/route.mk constraints/sbt.sdc \
+	    $(CTS_SCRIPTS) -- '$(ORFS)' '$(PNR_VERSION)' '$(CTS_ARGS)'
+
+# Global route with repair and antenna diodes
+# The router stops on overflow, and detailed routing starts only from a global route
+# without it.
+grt: $(RESULTS)/5_1_grt.odb.done
+
+$(RESULTS)/5_1_grt.odb.done: $(STAMPS)/grt.inputs
+	@echo "grt: log in $(BUILD)/flow/grt.log"
+	@$(ORFS) do-5_1_grt > $(BUILD)/flow/grt.log 2>&1 || { tail -20 $(BUILD)/flow/grt.log; exit 1; }
+	@grep -h "^Total " $(BUILD)/flow/grt.log | tail -1 | awk '{print "grt: overflow", $$5, $$6, $$7, $$8, $$9}'
+	@grep -h -A2 "report_tns\|report_wns\|report_worst_slack" $(REPORTS)/5_global_route.rpt | grep "^tns\|^wns\|^worst"
+	@touch $@
+
+$(STAMPS)/grt.inputs: $(RESULTS)/4_cts.def FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk -- '$(ORFS)' '$(PNR_VERSION)'
+
+# Detailed route, antenna repair and fill cells
+# Routing starts only where the global route meets setup within 0.1 ns.
+route: $(RESULTS)/5_route.odb.done
+
+$(RESULTS)/5_route.odb.done: $(STAMPS)/route.inputs
+	@awk '/^worst slack max/ { if ($$4 < -0.1) { print "route: global route misses setup by " -$$4 " ns"; exit 1 } }' \
+	    $(REPORTS)/5_global_route.rpt
+	@echo "route: log in $(BUILD)/flow/route.log"
+	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/flow/route.log 2>&1 || \
+	    { tail -20 $(BUILD)/flow/route.log; exit 1; }
+	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/flow/route.log | tail -3
+	@touch $@
+
+$(STAMPS)/route.inputs: $(RESULTS)/5_1_grt.odb.done FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/route.mk -- '$(ORFS)' '$(PNR_VERSION)'
+
+# Final database, DEF, netlist, parasitics and the merged GDS
+gds: $(RESULTS)/6_final.gds.done
+
+$(RESULTS)/6_final.gds.done: $(STAMPS)/gds.inputs
+	@echo "gds: log in $(BUILD)/flow/gds.log"
+	@$(ORFS) do-finish do-gds > $(BUILD)/flow/gds.log 2>&1 || { tail -20 $(BUILD)/flow/gds.log; exit 1; }
+	@ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v | awk '{print "gds:", $$5, $$9}'
+	@$(call check_clock,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,$(RESULTS)/6_final.spef) \
+	    > $(BUILD)/flow/final_clock.rpt 2>&1; status=$$?; grep "^check_clock" $(BUILD)/flow/final_clock.rpt; exit $$status
+	@touch $@
+
+$(STAMPS)/gds.inputs: $(RESULTS)/5_route.odb.done FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk $(KIT_MANIFEST) \
+	    flow/check_clock.tcl flow/clock_arrival.tcl -- '$(ORFS)' '$(PNR_VERSION)'
+
+# Views for the chip
+# Each corner's timing model is written in a session of its own, since with several
+# corners loaded a model takes another corner's delays. Their constraints leave out the
+# driving cells, which name the slow library and would count in every arc.
+views: $(VIEWS)/sbt_top.lef
+
+$(VIEWS)/sbt_top.lef: $(STAMPS)/views.inputs
+	@echo "views: logs in $(VIEWS)"
+	@mkdir -p $(VIEWS)
+	@sed '/^set_driving_cell/d' $(RESULTS)/6_final.sdc > $(VIEWS)/sbt_top.sdc
+	@cp $(RESULTS)/6_final.gds $(VIEWS)/sbt_top.gds
+	@cp $(RESULTS)/6_final.v $(VIEWS)/sbt_top.v
+	@cp $(RESULTS)/6_final.spef $(VIEWS)/sbt_top.spef
+	@set -e; for corner in slow typ fast; do \
+	    case $$corner in \
+	        slow) libs="$(STD_SLOW_LIB) $(MACRO_SLOW_LIB)";; \
+	        typ) libs="$(STD_TYP_LIB) $(MACRO_TYP_LIB)";; \
+	        fast) libs="$(STD_FAST_LIB) $(MACRO_FAST_LIB)";; \
+	    esac; \
+	    env SBT_LIBERTY="$$libs" SBT_ODB=$(RESULTS)/6_final.odb SBT_SDC=$(VIEWS)/sbt_top.sdc \
+	        SBT_SPEF=$(VIEWS)/sbt_top.spef SBT_LIB=$(VIEWS)/sbt_top_$$corner.lib \
+	        $$([ $$corner = slow ] && echo SBT_LEF=$(VIEWS)/sbt_top.lef.new) \
+	        $(call pnr_script,flow/write_views.tcl) > $(VIEWS)/$$corner.log 2>&1 || \
+	        { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
+	    grep -h "^write_views:" $(VIEWS)/$$corner.log; \
+	done
+	@mv $@.new $@
+
+$(STAMPS)/views.inputs: $(RESULTS)/6_final.gds.done FORCE
+	@flow/hash_inputs.sh $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
+	    $(RESULTS)/6_final.gds $(RESULTS)/6_final.v flow/write_views.tcl -- '$(PNR_VERSION)'
 
 # Floorplan and scan check of the placed design
 check_floorplan = env SBT_CONFIG=flow/config.mk SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
@@ -192,12 +311,13 @@ signoff-quick:
 test: $(BENCH_TARGETS)
 	@test -n "$(BENCH_TARGETS)" || { echo "test: no testbench target, tools/sim.mk sets BENCH_TARGETS"; exit 1; }
 
-# Pictures of the floorplan and placement
-pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png
+# Pictures of the floorplan, placement and routed layout
+pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png
 
+# $(1) DEF, $(2) picture, $(3) optional microns a pixel.
 define picture
 mkdir -p $(dir $(2)) && env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(1) SBT_IMAGE=$(2) \
-    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(2).log 2>&1
+    $(if $(3),SBT_RESOLUTION=$(3)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(2).log 2>&1
 endef
 
 $(BUILD)/pictures/floorplan.png: $(RESULTS)/2_floorplan.def flow/picture.tcl
@@ -206,6 +326,10 @@ $(BUILD)/pictures/floorplan.png: $(RESULTS)/2_floorplan.def flow/picture.tcl
 
 $(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	@$(call picture,$<,$@)
+	@echo "pictures: $@"
+
+$(BUILD)/pictures/final.png: $(RESULTS)/6_final.gds.done flow/picture.tcl
+	@$(call picture,$(RESULTS)/6_final.def,$@,4.0)
 	@echo "pictures: $@"
 
 clean:

@@ -70,8 +70,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
     }
 }
-if {[llength $macros] != 8} {
-    fail macros "[llength $macros] macros of $macro_master, not 8"
+if {[llength $macros] != 6} {
+    fail macros "[llength $macros] macros of $macro_master, not 6"
 }
 
 # Utilization
@@ -108,30 +108,80 @@ set halo [setting SBT_MACRO_HALO]
 set channel [setting SBT_PIN_CHANNEL]
 set gap [setting SBT_COLUMN_GAP]
 set west_region [setting SBT_WEST_REGION]
+set gcell [setting SBT_GCELL]
 set banks [dict create]
-set first_macro_x 1e9
-set last_macro_x 0
 foreach inst $macros {
     if {[regexp {\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
         dict set banks $index $inst
     }
     set box [$inst getBBox]
-    set first_macro_x [expr {min($first_macro_x, [um [$box xMin]])}]
-    set last_macro_x [expr {max($last_macro_x, [um [$box xMax]])}]
     if {[um [$box xMin]] < $core_lx - 0.01 || [um [$box yMin]] < $core_ly - 0.01
             || [um [$box xMax]] > $core_ux + 0.01 || [um [$box yMax]] > $core_uy + 0.01} {
         fail macros "[$inst getName] lies outside the core"
     }
 }
-if {$first_macro_x - $core_lx < $west_region || $first_macro_x - $core_lx > $west_region + [setting SBT_GCELL]} {
-    fail macros [format "the blocks start %.1f um from the west core edge, not %s" [expr {$first_macro_x - $core_lx}] $west_region]
-} else {
-    pass macros [format "the blocks start %.1f um from the west core edge" [expr {$first_macro_x - $core_lx}]]
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5}} {
+    fail macros "banks [lsort -integer [dict keys $banks]] found, not 0 to 5"
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+
+# Outline each block
+# Channels 0 and 1 (banks 0 to 3) form the north block and channel 2 (banks 4 and 5)
+# the south block.
+proc outline {banks indices} {
+    set lx 1e12
+    set ly 1e12
+    set ux -1e12
+    set uy -1e12
+    foreach index $indices {
+        set box [[dict get $banks $index] getBBox]
+        set lx [expr {min($lx, [um [$box xMin]])}]
+        set ly [expr {min($ly, [um [$box yMin]])}]
+        set ux [expr {max($ux, [um [$box xMax]])}]
+        set uy [expr {max($uy, [um [$box yMax]])}]
+    }
+    list $lx $ly $ux $uy
+}
+lassign [outline $banks {0 1 2 3}] north_lx north_ly north_ux north_uy
+lassign [outline $banks {4 5}] south_lx south_ly south_ux south_uy
+set first_macro_x $north_lx
+set block_faults 0
+if {$north_lx - $core_lx < $west_region || $north_lx - $core_lx > $west_region + $gcell} {
+    fail macros [format "the north block starts %.1f um from the west core edge, not %s" [expr {$north_lx - $core_lx}] $west_region]
+    incr block_faults
+}
+if {abs($north_uy - $core_uy) > 0.01 || abs($south_ly - $core_ly) > 0.01} {
+    fail macros [format "the blocks end %.2f um from the north edge and %.2f um from the south edge, not on them" \
+        [expr {$core_uy - $north_uy}] [expr {$south_ly - $core_ly}]]
+    incr block_faults
+}
+
+# Centre the south pair under the column gap
+set west_edge [um [[[dict get $banks 0] getBBox] xMax]]
+set east_edge [um [[[dict get $banks 2] getBBox] xMin]]
+set gap_centre [expr {($west_edge + $east_edge) / 2.0}]
+set south_centre [expr {($south_lx + $south_ux) / 2.0}]
+if {abs($south_centre - $gap_centre) > $gcell} {
+    fail macros [format "the south pair is centred at %.2f um, not under the column gap at %.2f um" $south_centre $gap_centre]
+    incr block_faults
+}
+
+# Keep the middle band near 600 um
+# The band holds the channels, the voter and the record queue, and was sized for them.
+set band [expr {$north_ly - $south_uy}]
+if {$band < 550.0 || $band > 650.0} {
+    fail macros [format "middle band of %.1f um, not about 600 um" $band]
+    incr block_faults
+}
+if {!$block_faults} {
+    pass macros [format "north block %.1f um from the west core edge, south pair %.2f um off the gap centre, middle band %.1f um" \
+        [expr {$north_lx - $core_lx}] [expr {$south_centre - $gap_centre}] $band]
 }
 
 # Check each facing pair across its pin channel
 set faced 0
-for {set pair 0} {$pair < 4} {incr pair} {
+for {set pair 0} {$pair < 3} {incr pair} {
     set lower [dict get $banks [expr {2 * $pair}]]
     set upper [dict get $banks [expr {2 * $pair + 1}]]
     if {[[$lower getBBox] yMin] > [[$upper getBBox] yMin]} {
@@ -150,8 +200,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
         incr faced
     }
 }
-if {$faced == 4} {
-    pass orientation "four facing pairs, every pin edge on its channel"
+if {$faced == 3} {
+    pass orientation "three facing pairs, every pin edge on its channel"
 }
 
 # Check the column gaps
@@ -161,11 +211,56 @@ foreach inst $macros {
         set next [$other getBBox]
         if {[$next yMin] == [$box yMin] && [$next xMin] > [$box xMax]} {
             set space [expr {[um [$next xMin]] - [um [$box xMax]]}]
-            if {$space < $gap - 0.01 || $space > $gap + [setting SBT_GCELL]} {
+            if {$space < $gap - 0.01 || $space > $gap + $gcell} {
                 fail gaps [format "column gap of %.2f um, not %s to a gcell more" $space $gap]
             }
         }
     }
+}
+
+# Bank read registers beside their pins
+# Each must lie within 50 um of the A_DOUT pin that drives it, for the read path's
+# margin. The mux register must lie in the middle band.
+set read_registers 0
+set far_registers 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_history\.g_bank\\?\[([0-9]+)\\?\]\.read_register\\?\[([0-9]+)\\?\]} [$inst getName] -> index bit]
+            || [$inst findITerm D] eq "NULL"} {
+        continue
+    }
+    incr read_registers
+    set pin [[dict get $banks $index] findITerm "A_DOUT\[$bit\]"]
+    set pin_box [$pin getBBox]
+    set box [$inst getBBox]
+    set dx [expr {max(0, max([$box xMin] - [$pin_box xMax], [$pin_box xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$pin_box yMax], [$pin_box yMin] - [$box yMax]))}]
+    set distance [um [expr {hypot($dx, $dy)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 50.0} {
+        incr far_registers
+    }
+    if {[[[dict get $banks $index] findITerm "A_DOUT\[$bit\]"] getNet] ne [[$inst findITerm D] getNet]} {
+        fail registers "[$inst getName] does not capture A_DOUT\[$bit\] of bank $index"
+    }
+}
+set mux_outside 0
+set mux_bits 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_history\.read_data\\?\[[0-9]+\\?\]} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+        incr mux_bits
+        set box [$inst getBBox]
+        if {[um [$box yMin]] < $south_uy || [um [$box yMax]] > $north_ly} {
+            incr mux_outside
+        }
+    }
+}
+if {$read_registers != 6 * 64 || $far_registers || $mux_bits != 64 || $mux_outside} {
+    fail registers [format "%d of %d bank read registers over 50 um from their pins (the farthest %.1f um), %d of %d mux register bits outside the middle band" \
+        $far_registers $read_registers $farthest $mux_outside $mux_bits]
+} else {
+    pass registers [format "%d bank read registers within %.1f um of their pins, the mux register in the middle band" \
+        $read_registers $farthest]
 }
 
 # Keep-outs
@@ -200,7 +295,7 @@ set gap_rows 0
 foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
     if {[$blockage isSoft] || [$blockage getMaxDensity] > 0 || [um [$keep getDX]] < $gap - 0.01
-            || [um [$keep getDX]] > $gap + [setting SBT_GCELL]} {
+            || [um [$keep getDX]] > $gap + $gcell} {
         continue
     }
     incr gap_blockages
@@ -213,10 +308,10 @@ foreach blockage [$block getBlockages] {
 }
 if {$rows_near || $cells_near} {
     fail keepouts "$rows_near rows and $cells_near cells inside the $halo um halo of a macro"
-} elseif {$gap_blockages != 2 || $gap_rows} {
-    fail keepouts "$gap_blockages hard blockages over the column gaps, not 2, with $gap_rows rows under them"
+} elseif {$gap_blockages != 1 || $gap_rows} {
+    fail keepouts "$gap_blockages hard blockages over the column gap, not 1, with $gap_rows rows under them"
 } else {
-    pass keepouts "no row or cell within $halo um of a macro, both column gaps blocked and free of rows"
+    pass keepouts "no row or cell within $halo um of a macro, the column gap blocked and free of rows"
 }
 
 # Read the pin order

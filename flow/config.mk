@@ -34,8 +34,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Outline
 # Derived by flow/outline.py from the synthesized netlist at 52% starting utilization
 # and 1.5:1; provisional until RTL freeze.
-export DIE_AREA = 0 0 2616.96 1753.92
-export CORE_AREA = 10.08 11.34 2606.88 1742.58
+export DIE_AREA = 0 0 2310.72 1549.80
+export CORE_AREA = 10.08 11.34 2300.64 1538.46
 
 # Floorplan
 export MAKE_TRACKS = $(SBT_ROOT)/flow/tracks.tcl
@@ -58,6 +58,7 @@ export SBT_NORTH_PIN_START = 20
 # to them.
 export MACRO_PLACEMENT_TCL = $(SBT_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(SBT_ROOT)/flow/rows.tcl
+export POST_TAPCELL_TCL = $(SBT_ROOT)/flow/history_registers.tcl
 export SBT_WEST_REGION = 500
 export SBT_COLUMN_GAP = 60
 export SBT_PIN_CHANNEL = 80
@@ -79,10 +80,13 @@ export SBT_MACRO_STRAP_PITCH = 24.0
 export SBT_MACRO_STRAP_OFFSET = 6.0
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SBT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(SBT_ROOT)/flow/port_buffers.tcl
 export SBT_CLK_CHAINS = 0 1 2 3 4 5 6
 export SBT_PCLK_CHAIN = 7
 export SBT_SCAN_STRIP = 40
+
+include $(SBT_ROOT)/flow/route.mk

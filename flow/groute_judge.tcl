@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 # Find each block's pin channel and column gap
 # The channel runs between the two rows over the block's width, and the gap between the
-# two columns over the block's height.
+# two columns over the block's height. The south block is a single pair with no gap.
 set regions {}
 dict for {side boxes} $blocks {
     set lx [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
@@ -39,7 +39,9 @@ dict for {side boxes} $blocks {
     set left_right [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
     set right_left [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 0}]]
     lappend regions [list "$side pin channel" $lx $lower_top $ux $upper_bottom]
-    lappend regions [list "$side column gap" $left_right $ly $right_left $uy]
+    if {$right_left > $left_right} {
+        lappend regions [list "$side column gap" $left_right $ly $right_left $uy]
+    }
 }
 
 # Read the congestion markers
@@ -75,8 +77,8 @@ foreach region $regions {
     incr crowded $count
 }
 puts "groute_judge: [llength $markers] overflowing gcell edges in the whole core"
-if {[llength $regions] != 4} {
-    puts "groute_judge: FAIL, found [llength $regions] regions, not two channels and two gaps"
+if {[llength $regions] != 3} {
+    puts "groute_judge: FAIL, found [llength $regions] regions, not two channels and one gap"
     exit 1
 }
 if {$crowded} {
