@@ -1,0 +1,19 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,notes
+synth3,synth,-1.730,-130.700,,,,808877,,"CHANNELS=3, synthesis estimate with ideal clocks and fan-out wires"
+fp3-free,place,0.860,0.000,-0.574,4,,,,"all cells free, judge fails at the north column gap"
+fp3-read,place,0.740,0.000,-0.577,140,,,,"read registers locked under their pins, judge fails in the north pin channel"
+fp3-mux,place,0.563,0.000,-0.556,0,,961148,53.2,"and mux register locked in the middle band, floorplan record"
+cts-stock,cts,,,,,,,,"tree builder with flow settings, insertion 1.914-2.749 ns, skew 0.835 ns, check fails"
+cts-distance,cts,,,,,,,,"buffer distance 300 um, insertion 1.186-1.941 ns, skew 0.755 ns, check fails"
+cts-bound,cts,,,,,,,,"and skew bound 0.45 ns, insertion 1.420-1.847 ns, skew 0.427 ns, read registers up to 0.42 ns late, check fails"
+cts-aligned,cts,0.968,0.000,0.083,,,985218,53.9,"and alignment buffers, insertion 1.623-1.923 ns, skew 0.300 ns, check passes"
+r1,grt,1.32,0.00,0.10,1,,986673,54.0,"one edge over derated capacity with free tracks, south-west mixers"
+r1,route,,,,,0,986695,54.0,"140 antenna jumpers and 4 diodes"
+r1,final,1.26,0.00,0.08,,0,986695,54.0,"sign-off setup 1.185 hold 0.064, electrical fails on port buffers, power and ir not run"
+r2-ports,place,0.555,0.000,-0.551,2,,,,"port buffers added, judge fails at the foot of the column gap"
+r2-metal2,place,0.524,0.000,-0.543,1,,,,"Metal2 derated 0.50, gap and channels clear, one edge in the south-west"
+r2,place,0.070,0.000,-0.613,0,,962365,53.3,"placement density 0.55, adopted"
+r2,cts,0.805,0.000,0.088,,,986751,54.0,"insertion 1.739-2.000 ns, skew 0.261 ns, read registers 0.12-0.18 ns after A_CLK"
+r2,grt,1.35,0.00,0.10,0,,990676,54.1,"129 hold buffers, 1 diode"
+r2,route,,,,,0,990697,54.1,"169 antenna jumpers and 4 diodes, fill cells only"
+r2,final,1.11,0.00,0.09,,0,990697,54.1,"sign-off setup 0.778 hold 0.086, timing and layout pass but power and ir not run"
