@@ -27,7 +27,10 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "sbt_tb", "files": ["model/sbt_model.sv", "tb/sbt_tb.sv"], "inc": [], "data": [], "seconds": 10,
+            "plusargs": ["+test=workload", "+test=predict", "+test=phase", "+test=vote", "+test=stall", "+test=gaps",
+                         "+test=enable", "+test=core_reset", "+test=apb_reset", "+test=short_reset",
+                         "+test=registers", "+test=history"]},
   "spec": "doc/plan.rst",
   "model": "model/sbt_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],

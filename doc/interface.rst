@@ -147,8 +147,11 @@ Kinds: P is held in the ``pclk`` domain and reset by ``presetn``. C is a
 core register: the core holds it, a write goes to the core through the
 handshake and completes when the core has taken it, and a read returns the
 APB side's mirror. S is a status register that the core snapshots
-continuously, so a read shows a value a few cycles old. Bits not listed read 0
-and ignore writes.
+continuously, so a read shows a value a few cycles old (at most about 600 ns).
+Bits not listed read 0 and ignore writes, and a write to a read-only register
+ends OKAY with no effect. The response to a core register access is decided
+from ``apb_psel`` and the slave's own ready register, so ``apb_penable`` is
+not needed and is not read.
 
 Predicts
 ~~~~~~~~
@@ -173,6 +176,11 @@ Core register write while the previous one is still     The new write waits unti
 finishing its handshake                                 returned to zero, then proceeds. Writes apply in order.
 Any core register access while the core is in reset     PSLVERR, no effect.
 A write waiting for the core when the core is reset     PSLVERR, no effect; the core never applies the word.
+A core reset just after the core took a write           The write may still end OKAY, because the acknowledge
+                                                        can reach the APB side before the core-reset flag.
+                                                        The reset then clears the word with the rest of the
+                                                        core, ``CORE_WAS_RESET`` is set and the mirror shows
+                                                        the reset value.
 Predict and loop update due at one dump event           Both apply: P, F and R take the predict, Lf takes the
                                                         loop's value. The loop phase is not changed.
 Two predicts for one arm before its target              The later one replaces the earlier.

@@ -1,7 +1,7 @@
 // APB slave and register bank
 
 module sbt_apb #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic                          pclk,
     input  logic                          apb_rst_n,

@@ -1,7 +1,7 @@
 // Clock domain crossings and core configuration
 
 module sbt_cdc #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic                          clk,
     input  logic                          pclk,

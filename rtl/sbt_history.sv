@@ -1,7 +1,7 @@
 // Prompt history banks
 
 module sbt_history #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic                                clk,
     input  logic                                rst_n,

@@ -1,7 +1,7 @@
 // Record queue
 
 module sbt_records #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

@@ -1,7 +1,7 @@
 // Sample input and dump sequencer
 
 module sbt_sample_in #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -1,7 +1,7 @@
 // Sampit-SBT sideband tracker
 
 module sbt_top #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Ambiguity voter
 
 module sbt_voter #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     input  logic                               clk,
     input  logic                               rst_n,
