@@ -35,12 +35,13 @@ OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
 .SECONDARY:
 .PHONY: FORCE all ci kit synth synth-trial outline floorplan place groute check-floorplan \
     check-floorplan-bad withdrawn-test equivalence early signoff-quick test pictures clean cts grt route \
-    gds views
+    gds views supply supply-check signoff signoff-record
 
 all: synth-trial place groute check-floorplan
 
 ci: kit synth floorplan place groute check-floorplan check-floorplan-bad withdrawn-test \
-    equivalence early signoff-quick test
+    equivalence early signoff-quick test history-latency history-latency-bad xprop-reset \
+    xprop-reset-bad em-check-bad supply-check
 
 # Kit copy without the withdrawn macro
 kit: $(KIT_MANIFEST)
@@ -303,8 +304,52 @@ $(STAMPS)/equivalence.inputs: $(RESULTS)/3_place.def FORCE
 early: $(RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/sbt.toml --early $(RESULTS)/3_place.def
 
+# Bench, coverage and mutants through sign-off, in a folder of their own
 signoff-quick:
-	$(SIGNOFF) run signoff/sbt.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/sbt.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick -j 8
+
+# Supply feed points under the chip's TopMetal2 straps
+# The pitch, width and first centre are the chip's, given in the block's frame, and
+# signoff/supply.toml is generated from them and the flow settings.
+CHIP_STRAP_PITCH = 151.2
+CHIP_STRAP_WIDTH = 10
+CHIP_STRAP_OFFSET = 37.8
+supply_points = python3 scripts/supply_points.py --config flow/config.mk --pitch $(CHIP_STRAP_PITCH) \
+    --width $(CHIP_STRAP_WIDTH) --offset $(CHIP_STRAP_OFFSET) --output $(1)
+
+supply:
+	@$(call supply_points,signoff/supply.toml)
+
+supply-check:
+	@mkdir -p $(BUILD)/supply
+	@$(call supply_points,$(BUILD)/supply/supply.toml) > $(BUILD)/supply/supply.log
+	@cmp -s signoff/supply.toml $(BUILD)/supply/supply.toml || \
+	    { diff signoff/supply.toml $(BUILD)/supply/supply.toml | head -8; \
+	    echo "supply-check: FAIL signoff/supply.toml is not what make supply writes"; exit 1; }
+	@echo "supply-check: pass, signoff/supply.toml matches the flow settings"
+
+# Whole sign-off from a clean build
+# Every check runs even after a failure, so that one run lists every miss. Only a
+# SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
+SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan
+SIGNOFF_ARGS =
+
+signoff signoff-record:
+	@echo "$@: cleaning $(BUILD) and building from synthesis to the views"
+	@$(MAKE) --no-print-directory clean
+	@$(MAKE) --no-print-directory gds views
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	echo "$@: sign-off, log in $(BUILD)/signoff/run.log"; \
+	$(SIGNOFF) run signoff/sbt.toml $(SIGNOFF_ARGS) $(if $(filter signoff-record,$@),--record) \
+	    > $(BUILD)/signoff/run.log 2>&1; \
+	grep -v "^ *pass " $(BUILD)/signoff/run.log | tail -40; \
+	tail -1 $(BUILD)/signoff/run.log | grep -q "^SIGNOFF PASS" || failed="sign-off"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL $$failed"; exit 1; fi; \
+	echo "$@: pass, sign-off and every own check"
 
 # Testbench
 # tools/sim.mk names the bench's targets in BENCH_TARGETS.

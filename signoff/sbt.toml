@@ -1,6 +1,6 @@
 # Sampit-SBT sign-off configuration
 
-include = "signoff/sbt.limits.toml"
+include = ["signoff/sbt.limits.toml", "signoff/supply.toml"]
 design = "design.json"
 
 [files]
@@ -10,6 +10,23 @@ gds = "build/flow/results/ihp-sg13g2/sbt/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Static drop, the block's share of the specification's 3%
+# The locked limit of 3% cannot be tightened from here, so the share is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+# Sustained history reads
+# The workload starts from an empty history, so the voter reads only one or two
+# entries a dump where a full history takes 256 for each channel. The reads it misses,
+# 768 of 68.9 pJ every 2,048 cycles of 8.70 ns, add 0.50 mW to each macro.
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.50
+
+# Layout decks with the kit's extra rules, as in a whole run
+[decks]
+extra_rules = true
 
 [[mode]]
 name = "func"
