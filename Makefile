@@ -39,9 +39,22 @@ OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
 
 all: synth-trial place groute check-floorplan
 
-ci: kit synth floorplan place groute check-floorplan check-floorplan-bad withdrawn-test \
+# Continuous integration
+# Every target runs even after a failure, so that one run lists every miss.
+CI_TARGETS = kit synth floorplan place groute check-floorplan check-floorplan-bad withdrawn-test \
     equivalence early signoff-quick test history-latency history-latency-bad xprop-reset \
     xprop-reset-bad em-check-bad supply-check
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for target in $(CI_TARGETS); do \
+	    echo "ci: $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "ci: failed:$$missed"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Kit copy without the withdrawn macro
 kit: $(KIT_MANIFEST)
