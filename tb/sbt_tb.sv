@@ -706,15 +706,19 @@ module sbt_tb;
   task automatic poll_one();
     bit [11:0] list[$] = '{ADDR_DUMP, ADDR_OVERRUN, ADDR_LOCK, ADDR_PRED_STATUS, ADDR_STATUS, ADDR_CTRL, ADDR_VOTE_T};
     bit [31:0] value;
-    bit near_dump;
+    longint since_dump;
     for (int c = 0; c < CHANNELS; c++) begin
       list.push_back(ADDR_CHANNEL + 12'h20 * c + 12'h8);
       list.push_back(ADDR_CHANNEL + 12'h20 * c + 12'hC);
       list.push_back(ADDR_CHANNEL + 12'h20 * c);
       list.push_back(ADDR_CHANNEL + 12'h20 * c + 12'h4);
     end
-    near_dump = model.sample_count >= DUMP_SAMPLES - 12 || (model.busy && model.cycle - model.dump_edge < 24);
-    if (poll_next % 4 == 3 || (drop_after_dump && near_dump)) snapshot_order();
+    since_dump = model.busy ? model.cycle - model.dump_edge : 100000;
+
+    // Pairs around each dump event, and LOCK while the loop update reaches the snapshot
+    if (drop_after_dump && (model.sample_count >= DUMP_SAMPLES - 12 || since_dump < 24)) snapshot_order();
+    else if (since_dump >= 14 && since_dump < 48) apb_read(ADDR_LOCK, value);
+    else if (poll_next % 4 == 3) snapshot_order();
     else apb_read(list[poll_next % list.size()], value);
     poll_next++;
   endtask
@@ -843,6 +847,8 @@ module sbt_tb;
   task automatic odd_settings();
     bit [31:0] gains[5];
     bit [31:0] thresholds[5] = '{32'h00001A5C, 32'h0000F3A1, 32'h00000F0F, 32'h00003000, 32'h0000C5A3};
+    // Fill one element at a time, because the simulator kept only the first value of an
+    // assignment pattern made of function calls
     gains[0] = gain_word(5, 11, 19, 3);
     gains[1] = gain_word(7, 13, 22, 6);
     gains[2] = gain_word(3, 9, 17, 1);
@@ -973,7 +979,6 @@ module sbt_tb;
 
   // Run: predicts at their dump, late ones refused, rate
   task automatic run_predict();
-    bit [31:0] value;
     bit [31:0] held;
     two_tones(0.0731, -0.1533, 850.0, 5);
     bring_up(FEED_FULL);
