@@ -19,7 +19,7 @@ R1    Cell estimates were low. Mapped on the slow library, the  High      Sine a
       so "nearest 31,000 cells" picked 3 channels and six                 area against the planned 1.7 mm2.
       macros, which the floorplan did not cover.
 R2    A 48-bit ripple adder takes 8.13 ns at the slow corner,   Medium    Every 48-bit and 49-bit NCO addition is split into        Placed timing at the slow corner with no
-      so the NCO path needs 9.13 ns against 8.70 ns.                      halves with a registered carry. No multicycle exception.  exception on the NCO (runs/)
+      so the NCO path needs 9.13 ns against 8.70 ns.                      halves with a registered carry. No multicycle exception.  exception on the NCO (runs/routed_layout.rst)
 R3    Predicts applied at "the next dump boundary" land on a    High      Predicts carry their target dump count. The dump count    ``test=predict``
       boundary software cannot know; a 0.589-cycle phase step             is readable. A late predict is refused and flagged.
       slips the arm half a cycle.
@@ -36,15 +36,15 @@ R7    The APB side sees ``rst_n`` late, so a write in that      High      A core
       read-back then shows discarded values.                              is reset with the core, and a sticky status bit records
                                                                           the reset.
 R8    Both stages of each reset synchronizer are scan flops,    High      In ``scan_mode`` each reset synchronizer passes its       Scan shift simulation through every chain on
-      so the first 0 shifted into a second stage resets the               reset pin straight through.                               the routed netlist (not yet run)
+      so the first 0 shifted into a second stage resets the               reset pin straight through.                               the routed netlist (``make scan-shift``)
       domain.
 R9    At 5 channels the macros do not fit two blocks and an     Medium    Queue depth 2 x ``CHANNELS``; the floorplan is derived    ``test=stall``
       8-entry queue covers 1.6 dumps.                                     for the chosen count.
-R10   With the 8:1 mux at the voter, each pin channel sends     Medium    4:1 select inside each block and one shared write bus;    Global route of the placed design (runs/)
+R10   With the 8:1 mux at the voter, each pin channel sends     Medium    4:1 select inside each block and one shared write bus;    Global route judge (runs/floorplan_three_channels.rst)
       about 414 signals through a 40 um column gap of 166                 60 um column gap.
       tracks.
 R11   The read-path margin used a 0.12 ns setup; a scan flop    Medium    Bank read register clocks arrive 0 to 0.3 ns after their  Clock script at every corner and sign-off
-      needs 0.30 ns, leaving 1.33 ns, half of which a 0.6 ns              macro's A_CLK.                                            setup slack on the A_DOUT paths (not yet run)
+      needs 0.30 ns, leaving 1.33 ns, half of which a 0.6 ns              macro's A_CLK.                                            setup slack (``make clock-tree``, runs/clock_tree.rst)
       skew would take.
 ====  ========================================================  ========  ========================================================  =============================================
 

@@ -17,3 +17,11 @@ r2,cts,0.805,0.000,0.088,,,986751,54.0,"insertion 1.739-2.000 ns, skew 0.261 ns,
 r2,grt,1.35,0.00,0.10,0,,990676,54.1,"129 hold buffers, 1 diode"
 r2,route,,,,,0,990697,54.1,"169 antenna jumpers and 4 diodes, fill cells only"
 r2,final,1.11,0.00,0.09,,0,990697,54.1,"sign-off setup 0.778 hold 0.086, timing and layout pass but power and ir not run"
+ls1,final,1.11,0.00,,,0,990697,54.1,"rebuilt from synthesis with the RTL default of 3 channels, same layout as r2, insertion 1.660-1.938 ns"
+ls1,drc,,,,,0,,,"862 rules with the extra ones, 0 markers, 2168 s on 6 threads"
+ls1,lvs,,,,,,,,"197221 instances, 62347 nets, 196 ports, 0 opens or shorts, 563 s"
+ls1,power,,,,,,,,"52.81 mW on the workload, macros 0.005 mW from an almost empty history"
+ls1,ir,,,,,,,,"310 feed points under TopMetal2 straps 151.2 um apart, VDD 0.173% VSS 0.099%"
+ls2,power,,,,,,,,"55.81 mW with 0.50 mW of history reads added to each macro"
+ls2,ir,,,,,,,,"VDD 0.173% (2.08 mV) VSS 0.099% (1.19 mV), goal 2%; whole straps 0.163/0.091%, quarter-pitch shift 0.167/0.096%"
+ls2,em,,,,,,,,"worst 0.144 of the limit, VDD Metal1; vias 0.030"

@@ -11,6 +11,12 @@ gds = "build/flow/results/ihp-sg13g2/sbt/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# APB inputs the slave never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "accesses are 32-bit, so the byte address bits 1:0 are ignored, and the slave decides each response from apb_psel and its own ready register, so apb_penable is not needed (interface description, section APB and its register notes)"
+
 # Static drop, the block's share of the specification's 3%
 # The locked limit of 3% cannot be tightened from here, so the share is a goal.
 [[goal]]
