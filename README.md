@@ -11,6 +11,9 @@ own 50 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
+The picture is drawn by `make pictures` (flow/picture.tcl) from the routed
+layout and reduced to 64 colours.
+
 ## Targets and results
 
 Figures come from the runs recorded in [runs/](runs/) on the design at commit
