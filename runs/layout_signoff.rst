@@ -126,15 +126,46 @@ slow, typical and fast corners (88 s, insertion 1.938, 1.238 and 0.848 ns at
 the latest sink), ``scan-shift`` on the netlist of ``6_final.odb`` (78 s,
 15,758 passed), ``history-latency`` in Verilator and the simulator (7,706
 reads in 4 cycles in each), ``xprop-reset`` (44,748 passed) and ``em-check``
-(above). The whole target, with its clean rebuild and a whole sign-off run,
-was not run.
+(above). The target itself, whose first step empties the build folder, was
+not run.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/sbt.toml --out build/signoff/whole -j 6`` then ran every
+group on the same layout in 45 min 43 s. 28 checks passed and two failed::
+
+    FAIL  structure    5 of 6 items passed, 42 s
+            fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1], apb_penable
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sbt: run once with --record, and commit it
+
+The interface description (section APB) has the slave take 32-bit accesses
+with ``apb_paddr`` bits 1:0 ignored, and decide its response from
+``apb_psel`` and its own ready register without ``apb_penable``. The three
+inputs are therefore listed under ``[[allow]]`` with that reason, and
+structure then passed 7 of 7. No run had been recorded yet, so the second
+whole run was made with ``--record``. It took 40 min 48 s and ended::
+
+    SIGNOFF PASS sbt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================  ==================================================
+Figure              Value
+==================  ==================================================
+Setup slack         +0.778 ns
+Hold slack          +0.086 ns
+Power               55.81 mW, workload and history reads
+Static drop         VDD 0.173%, VSS 0.099% (goal 2%)
+Cells               53,581 synthesized, 990,697 um2 placed
+Wire                3,434,500 um
+==================  ==================================================
 
 Open
 ----
 
-No item of drc, lvs, power or ir failed, so nothing was added to the pending
-list. Not checked here: the density rules (no fill), dynamic drop and the peak
+No sign-off item failed in the end, so nothing was added to the pending
+list. Not checked: the density rules (no fill), dynamic drop and the peak
 current of a macro during its read burst (static analysis only), and the
-voter's extra logic power with a full history. The other sign-off groups were
-not rerun on the rebuilt layout, and no run was recorded in
-``runs/signoff.csv``; ``make signoff-record`` does both.
+voter's extra logic power with a full history. The recording run compared
+nothing, so the first comparison with ``runs/signoff.csv`` comes with the
+next run.

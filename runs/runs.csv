@@ -25,3 +25,5 @@ ls1,ir,,,,,,,,"310 feed points under TopMetal2 straps 151.2 um apart, VDD 0.173%
 ls2,power,,,,,,,,"55.81 mW with 0.50 mW of history reads added to each macro"
 ls2,ir,,,,,,,,"VDD 0.173% (2.08 mV) VSS 0.099% (1.19 mV), goal 2%; whole straps 0.163/0.091%, quarter-pitch shift 0.167/0.096%"
 ls2,em,,,,,,,,"worst 0.144 of the limit, VDD Metal1; vias 0.030"
+ls3,signoff,0.778,,0.086,,0,990697,,"whole run, 28 pass, structure fails on 3 unread APB inputs, record has no row"
+ls4,signoff,0.778,,0.086,,0,990697,,"unread APB inputs allowed with their reason, recorded, SIGNOFF PASS with 29 checks"

@@ -43,11 +43,11 @@ Liberty at each corner.
 ## What is closed and open
 
 The RTL is frozen (runs/rtl_freeze.rst). The block is routed to GDS and the
-hand-off views are built by `make gds views`. Timing in both modes, layout,
-power, static drop, DRC and LVS pass in sign-off's group runs, and the bench,
-coverage and mutants pass in CI. The whole sign-off run and its verdict are in
-runs/signoff.rst; what it leaves open stands in signoff/pending with its
-figure.
+hand-off views are built by `make gds views`. A whole sign-off run on that
+layout ended `SIGNOFF PASS sbt: 29 passed` (runs/layout_signoff.rst, recorded
+in runs/signoff.csv), and the project's own checks pass. `signoff/pending` and
+`tb/pending` are empty. `make signoff` has been run in pieces, not yet end to
+end from a clean build folder.
 
 Things to know:
 
