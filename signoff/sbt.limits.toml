@@ -58,3 +58,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# outline fixed at RTL freeze: 52% starting utilization, 1.5:1, die 2,310.72 x 1,549.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 3581154
