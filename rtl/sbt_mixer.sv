@@ -1,7 +1,8 @@
 // Arm mixer
 
 module sbt_mixer #(
-    parameter int INDEX = 0
+    parameter int INDEX = 0,
+    parameter int ARMS = 4
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -20,7 +21,7 @@ module sbt_mixer #(
     // Sample and slot phases
     logic signed [11:0] held_i;
     logic signed [11:0] held_q;
-    logic [3:0][11:0]   held_phase;
+    logic [ARMS-1:0][11:0] held_phase;
     logic               held_last;
     logic               slot_busy;
     logic [1:0]         slot;
@@ -29,7 +30,7 @@ module sbt_mixer #(
         if (sample_valid) begin
             held_i <= sample_i;
             held_q <= sample_q;
-            held_phase <= phase_index;
+            held_phase <= phase_index[ARMS-1:0];
             held_last <= sample_last;
         end
     end
@@ -56,7 +57,10 @@ module sbt_mixer #(
     logic [12:0] sine_value;
     logic [12:0] cosine_value;
 
-    assign phase = held_phase[slot];
+    // Give a slot without an arm phase 0
+    // Its products run through the pipeline and are never picked up, so it holds no
+    // phase register.
+    assign phase = 32'(slot) < ARMS ? held_phase[slot[$clog2(ARMS)-1:0]] : 12'd0;
     assign quadrant = phase[11:10];
     assign sine_index = quadrant[0] ? ~phase[9:0] : phase[9:0];
     assign cosine_index = quadrant[0] ? phase[9:0] : ~phase[9:0];

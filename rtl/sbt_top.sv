@@ -269,7 +269,8 @@ module sbt_top #(
         );
 
         sbt_mixer #(
-            .INDEX(m)
+            .INDEX(m),
+            .ARMS (2 * m + 1 < CHANNELS ? 4 : 2)
         ) u_mixer (
             .clk         (mixer_clk),
             .rst_n       (core_rst_n),
