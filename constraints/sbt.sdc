@@ -40,8 +40,25 @@ if {$sbt_mode eq "shift"} {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# Each input also carries the wire to its neighbour's driver as load. The chip's tree drives
+# the clocks and times its own wire up to the pins, so they carry no wire here.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk pclk}]
+
+# West, from the down-converter
+set west_inputs [get_ports {smp_valid smp_i[*] smp_q[*] rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X $west_inputs
+set_load 0.073 $west_inputs
+
+# East, to and from the decoder
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports rec_ready]
+set_load 0.073 [get_ports rec_ready]
+set_load 0.077 [get_ports {rec_valid rec_data[*]}]
+
+# North, APB and test control
+set north_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_en scan_mode scan_in[*]}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $north_inputs
+set_load 0.169 $north_inputs
+set_load 0.173 [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 
 # Count port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

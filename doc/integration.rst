@@ -2,37 +2,89 @@ Sampit-SBT integration
 ======================
 
 ``sbt_top`` is a hard block of 2,310.72 x 1,549.80 um with its origin at the
-lower left corner. It routes its signals on Metal1 to Metal5, carries its
-supply straps on TopMetal1, and leaves TopMetal2 to the chip. This guide gives
-what you need to place it, feed it and time it. Figures come from the runs
-of the record Layout sign-off unless another run is named.
+lower left corner. It holds three tracker channels and their history in six
+512x64 SRAM macros, runs its core on ``clk`` at 115 MHz and its APB slave on
+``pclk`` at 50 MHz, and has a single 1.20 V supply. Signals are routed on
+Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
+the chip. This guide gives what you need to place the block, feed it, clock
+it, test it and time it.
+
+The figures in this guide come from the reference build of the current
+layout, a complete build from synthesis to the views, unless a run record is
+named beside them. The layout will be rebuilt with the port loads given in
+section Port drive and load, and the figures of that closure run will then
+replace those of the reference build. Each figure of the reference build
+therefore stands in a table with the run that made it.
 
 Views
 -----
 
 ``make gds views`` writes the hand-off views to ``build/views``:
 
-=======================  ====================================================
+=======================  =====================================================
 File                     Content
-=======================  ====================================================
-``sbt_top.gds``          Layout with the six SRAM macros merged in
+=======================  =====================================================
+``sbt_top.gds``          Routed layout with the six SRAM macros merged in
 ``sbt_top.lef``          Abstract with pins and obstructions
 ``sbt_top_slow.lib``     Timing model, 1.08 V and 125 C
 ``sbt_top_typ.lib``      Timing model, 1.20 V and 25 C
-``sbt_top_fast.lib``     Timing model, 1.32 V, -40 C (macros -55 C)
-``sbt_top.v``            Final netlist
-``sbt_top.spef``         Extracted parasitics
-``sbt_top.sdc``          Block constraints, without driving cells
-=======================  ====================================================
+``sbt_top_fast.lib``     Timing model, 1.32 V and -40 C (macros at -55 C)
+``sbt_top.v``            Final netlist with the scan chains stitched, without
+                         fill cells
+``sbt_top.spef``         Parasitics extracted by the flow
+``sbt_top_func.sdc``     Constraints in functional mode
+``sbt_top_shift.sdc``    Constraints in shift mode
+``sbt_top.pins``         Pin order (section Pins)
+=======================  =====================================================
 
-Each timing model is written with its own corner alone loaded.
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded a model takes another corner's delays.
+The models contain the block's own clock tree and leave the source latency
+up to the pins to you. They are written from the flow's constraints, in which
+``scan_en`` and ``scan_mode`` are free, and without the driving cells, which
+would count in every arc.
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+The constraints of each mode are written from the project's constraints with
+the mean clock arrival of the routed layout at each corner filled in, since
+the port budgets count from it (section Port timing). Set the Tcl variable
+``sbt_corner`` to ``slow``, ``typ`` or ``fast`` before you read one.
+
+=============  ===========================  ========  ========  =========================
+Mode           File                         ``clk``   ``pclk``  ``scan_en``, ``scan_mode``
+=============  ===========================  ========  ========  =========================
+Functional     ``sbt_top_func.sdc``         8.70 ns   20 ns     held at 0
+Shift          ``sbt_top_shift.sdc``        40 ns     40 ns     held at 1
+=============  ===========================  ========  ========  =========================
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+Every view is built from the repository. ``make gds views`` runs synthesis,
+floorplan, placement, clock tree, routing, fill, the GDS merge and the views,
+and reruns only the stages whose inputs have changed. Pass ``BUILD=folder`` to
+build somewhere other than ``build/``.
+
+``make signoff`` first empties the build folder, so it rebuilds every view
+from a clean checkout. It then runs the whole sign-off and the project's own
+checks, and passes only on ``SIGNOFF PASS`` with every own check passing. Note
+that the reference layout was built and signed off in steps (run record
+Layout sign-off), and the target has not yet been run end to end.
+
+Checking the views
+------------------
+
+This section will give the comparison of the LEF, Liberty and constraint
+views.
 
 Pins
 ----
 
-The pin order is kept in ``flow/sbt.pins``, which the floorplan reads. West
-and east pins are listed from south to north, north pins from west to east.
-You should order the neighbouring blocks' pins the same way to keep the
+The pin order is kept in ``flow/sbt.pins``, which the floorplan reads and
+``make views`` copies to ``sbt_top.pins``. West and east pins are listed from
+south to north, north pins from west to east. You should order the neighbouring blocks' pins the same way to keep the
 wires between them straight.
 
 =====  =====  ========  =========  ===============================================
@@ -50,8 +102,8 @@ North  101    Metal2    4.32       ``pclk``, ``presetn``, APB, ``scan_en``,
 The functions of the ports are given in the interface description (section
 Ports).
 
-Supply pins
------------
+Supply
+------
 
 The supply pins are the block's TopMetal1 straps. They are 2.2 um wide, run
 upright from y = 11.12 to 1,538.68 um, and alternate VSS and VDD every
@@ -66,98 +118,219 @@ VDD    15      x = 99.28 to 2,216.08      151.2
 
 Inside the block, Metal1 rails under every row reach the straps through via
 stacks, and Metal5 straps over the macros join the macros' Metal4 supply
-stripes to them. The block has a single supply, 1.20 V nominal.
+stripes to them.
 
 Chip supply grid
-----------------
+~~~~~~~~~~~~~~~~
 
-Run the chip's TopMetal2 straps horizontally across the block, 10 um wide,
-VSS and VDD alternating every 75.6 um, so each net has a pitch of 151.2 um.
+The block's static drop was signed off with the chip's TopMetal2 straps run
+horizontally across it as follows, and you should lay them the same way:
+
+=====================================  =====================================
+Setting                                Value
+=====================================  =====================================
+Strap width                            10 um
+Spacing of VSS and VDD straps          75.6 um, alternating
+Pitch of each net                      151.2 um
+VSS strap centres (10), block frame    y = 49.14 to 1,409.94 um
+VDD strap centres (10), block frame    y = 124.74 to 1,485.54 um
+Feed points                            150 VDD and 160 VSS
+=====================================  =====================================
+
 Drop a TopVia2 array at every crossing of a TopMetal2 strap with a TopMetal1
-strap of the same net. In the block's frame the straps used at sign-off have
-their centres at these heights:
+strap of the same net. Sign-off feeds the block at exactly those crossings,
+which ``make supply`` writes from the strap settings of the flow and the
+TopMetal2 pitch, width and first centre in the Makefile. Where your grid lies
+at another height, change ``CHIP_STRAP_OFFSET`` and rerun ``make supply``. The
+height matters little, because nearly all of the block's drop lies in its
+rails and via stacks:
 
-=====  ======  ==========================
-Net    Straps  Centres, um
-=====  ======  ==========================
-VSS    10      y = 49.14 to 1,409.94
-VDD    10      y = 124.74 to 1,485.54
-=====  ======  ==========================
-
-That gives 150 VDD and 160 VSS feed points. Sign-off feeds the block at
-exactly those points (``signoff/supply.toml``, written by
-``scripts/supply_points.py`` through ``make supply`` from the strap settings
-of the flow and the TopMetal2 pitch, width and first centre in the
-Makefile). Where your TopMetal2 grid lies at another height, change
-``CHIP_STRAP_OFFSET`` and rerun ``make supply``. The height matters little.
-A grid shifted up by a quarter pitch gave 0.167% on VDD against 0.173%, and
-feeding the straps over their whole length 0.163%, because nearly all of the
-drop lies in the rails and via stacks.
+========================================  ==========  ==========  ================
+Feeding                                   VDD drop    VSS drop    Run
+========================================  ==========  ==========  ================
+TopMetal2 crossings as above              0.173%      0.099%      Layout sign-off
+Crossings a quarter pitch higher          0.167%      0.096%      Layout sign-off
+Whole TopMetal1 straps                    0.163%      0.091%      Layout sign-off
+========================================  ==========  ==========  ================
 
 At the workload's 55.8 mW (typical corner, 1.20 V), a feed point carries
 0.31 mA on average and the busiest TopMetal1 segment 0.37 mA, against 10 mA
-for one TopVia2 cut and 33 mA for the strap.
+for one TopVia2 cut and 33 mA for the strap (run record Layout sign-off).
 
 Static drop
------------
+~~~~~~~~~~~
 
 The specification allows a static drop of 3% of the supply on each rail,
 36 mV at 1.20 V, from the chip's bumps down to the cells. The drop in the
 chip's grid and the drop inside the block add, so the 3% is shared out:
 
-=======================================  =====  =======  ============
-Level                                    Share  mV       Signed off
-=======================================  =====  =======  ============
-Block, TopMetal1 feed points to cells    2%     24       VDD 0.17%,
-                                                         VSS 0.10%
-Chip, bumps, TopMetal2 and TopVia2       1%     12       chip level
-=======================================  =====  =======  ============
+=======================================  =====  =====  ======================  ================
+Level                                    Share  mV     Result                  Run
+=======================================  =====  =====  ======================  ================
+Block, TopMetal2 crossings to the cells  2%     24     VDD 0.173% (2.08 mV),   Layout sign-off
+                                                       VSS 0.099% (1.19 mV)
+Chip, bumps, TopMetal2 and TopVia2       1%     12     yours to sign off
+=======================================  =====  =====  ======================  ================
 
 The block takes the larger share because its current passes through the
-0.44 um Metal1 rails and the via stacks, where nearly all of its drop lies,
-and because its figure rests on a short workload (below). The chip's part is
-thick metal. Each of the ten VDD TopMetal2 straps over the block carries a
-tenth of the 46.5 mA, drawn evenly over about 2,290 um at 1.45 mOhm/um (10 um
-of 14.5 mOhm/sq). Fed from bumps at both ends of the block, a strap drops
-I R L / 8 = 1.9 mV (0.16%) at its middle, and fed from one end only,
-I R L / 2 = 7.7 mV (0.64%). Both leave room for the bumps and TopVia2 within
-the chip's 1%. Sign-off holds the block to its 2% as a goal on the figure
-``ir_drop_pct``.
+0.44 um Metal1 rails and the via stacks, and because its figure rests on a
+short workload. Its power figure is the testbench's workload, six dumps on
+three channels from an empty history, with the history reads that a full
+history adds (2.97 mW over the six macros) counted on the macros (run record
+Layout sign-off). The voter logic that runs with those reads is not added,
+which the twelve-fold margin under the block's share covers.
 
-The power figure is the testbench's workload, which runs the channels at the
-full sample rate for six dumps from an empty history. The voter then reads
-only one or two entries a dump, where a full history makes it read 256 for
-each channel, so the reads it misses (2.97 mW over the six macros) are added
-to the macros at sign-off. The voter logic that runs with those reads is not
-added, which the 12-fold margin under the block's share covers.
+The chip's part is thick metal. Each of the ten VDD TopMetal2 straps over the
+block carries a tenth of the 46.5 mA, drawn evenly over about 2,290 um at
+1.45 mOhm/um (10 um of 14.5 mOhm/sq). Fed from bumps at both ends of the
+block, a strap drops I R L / 8 = 1.9 mV (0.16%) at its middle, and fed from
+one end only, I R L / 2 = 7.7 mV (0.64%). Both leave room for the bumps and
+TopVia2 within the chip's 1%.
+
+Fill and density
+----------------
+
+The block holds filler cells only, with no metal fill. Its layout passed the
+kit's main and extra DRC rules without the density rules (run record Layout
+sign-off), so you must run the kit's metal fill and density check over the
+block at chip level.
 
 Clocks
 ------
 
-``clk`` enters on the west edge at mid-height and ``pclk`` on the north
-edge. The neighbours' trees are balanced to an insertion delay of 2.7 ns at
-the slow corner, the bound that the specification sets on this block's tree.
-The routed block reaches its registers and macro clock pins well inside it:
+``clk`` enters on the west edge at mid-height and ``pclk`` on the north edge.
+The specification bounds the ``clk`` tree to 2.7 ns of insertion and 0.6 ns of
+skew at the slow corner. Balance the neighbours' trees with these insertion
+delays from the pin to every register and macro clock pin:
 
-=======  ====================  =========  ==========
-Clock    Insertion, ns         Skew, ns   Sinks
-=======  ====================  =========  ==========
-clk      1.660 to 1.938        0.278      7,170
-pclk     0.676 to 0.707        0.031      651
-=======  ====================  =========  ==========
+========  =======  ==============  =========  =========  ======  ===============
+Clock     Corner   Insertion, ns   Mean, ns   Skew, ns   Sinks   Run
+========  =======  ==============  =========  =========  ======  ===============
+``clk``   slow     1.660 to 1.938  1.794      0.277      7,170   reference build
+``clk``   typical  1.057 to 1.238  1.148      0.181      7,170   reference build
+``clk``   fast     0.722 to 0.848  0.779      0.126      7,170   reference build
+``pclk``  slow     0.677 to 0.707  0.689      0.030      651     reference build
+``pclk``  typical  0.441 to 0.458  0.448      0.017      651     reference build
+``pclk``  fast     0.306 to 0.317  0.311      0.011      651     reference build
+========  =======  ==============  =========  =========  ======  ===============
 
-These are late arrivals at the slow corner on the extracted layout, from the
-clock check of the final stage. The clock arcs of the timing models include
-the block's own tree (``clk`` to ``rec_valid`` is 2.25 ns at the slow corner
-with the lightest load), so time the chip against the models rather than
-against the bound.
+These are late rising arrivals with the 5% late derate, on the flow's
+extracted parasitics, with each clock input driven by an sg13g2_buf_4. Clock
+gates are counted as part of the tree. Sign-off extracts the layout again and
+read a mean ``clk`` arrival of 1.817 ns at the slow corner (run record Routed
+layout).
+
+The port budgets count from the mean arrival at the block's registers. If you
+balance a neighbour's tree to another insertion delay, such as the 2.7 ns
+bound, the difference comes off the budgets of that interface (section Port
+timing). The clock arcs of the timing models include the block's own tree, so
+time the chip against the models rather than against the bound:
+
+==================================  =============  ===============
+Arc in the slow model               Delay, ns      Run
+==================================  =============  ===============
+``clk`` to ``rec_valid``, 9.5 fF    2.26           reference build
+``clk`` to ``rec_valid``, 77 fF     2.55           reference build
+==================================  =============  ===============
+
+The first row is the model's lightest load. The second is interpolated in its
+table at the load assumed in section Port drive and load.
+
+Reset and test
+--------------
+
+``rst_n`` and ``presetn`` are asserted asynchronously, and each is released
+through its own two-flop synchronizer, so you can drive them from any clock.
+The internal core reset ends 18 ``clk`` cycles after ``rst_n`` rises, and a
+sample can be accepted from then on (interface description, section Resets).
+
+Tie ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode both
+are high and both clocks run at 25 MHz. With ``scan_mode`` high, each reset
+synchronizer passes its reset pin straight through, so shifting never resets
+a domain. While ``scan_en`` is high, the macros' memory enables are held low,
+so shifting never writes a macro. The macros' BIST inputs are tied to 0 inside
+the block, so the macros can be tested only through the block's function.
+
+Every flop is a scan flop, and each chain holds flops of one clock only.
+Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``:
+
+=======  ========  =====  ===============
+Chain    Clock     Flops  Run
+=======  ========  =====  ===============
+0        ``clk``   1,024  reference build
+1        ``clk``   1,023  reference build
+2        ``clk``   1,024  reference build
+3        ``clk``   1,023  reference build
+4        ``clk``   1,024  reference build
+5        ``clk``   1,023  reference build
+6        ``clk``   1,023  reference build
+7        ``pclk``  651    reference build
+=======  ========  =====  ===============
+
+The chains were traced from ``scan_in`` through the final netlist. In shift
+mode the tester is given 10 ns on each side of the 40 ns period at the scan
+ports. The chains are stitched by location after the first global placement,
+so a rebuild can change their order and lengths.
+
+Port drive and load
+-------------------
+
+The constraints assume the neighbours below. Each drives the block's inputs
+from a flop through a buffer and takes its outputs in a register or buffer,
+with the wire between them running straight out from the pin on the pin's
+own layer. The west and east neighbours are taken within 400 um of the
+block's edge, which allows for a routing channel and port cells that do not
+sit at the neighbour's own edge. The APB bridge and the chip's test control
+are taken within 1,000 um, since they serve other blocks too.
+
+=====  ==================  ===========================  ====================
+Edge   Neighbour           Ports                        Wire
+=====  ==================  ===========================  ====================
+West   Down-converter      ``smp_*``, ``rst_n``,        400 um, Metal3
+                           ``clk``
+East   Telemetry decoder   ``rec_valid``,               400 um, Metal3
+                           ``rec_data``, ``rec_ready``
+North  APB bridge and      ``pclk``, ``presetn``,       1,000 um, Metal2
+       test control        ``apb_*``, ``scan_*``
+=====  ==================  ===========================  ====================
+
+The wire capacitance is the flow's setting for the kit, 0.1828 fF/um on
+Metal3 and 0.1691 fF/um on Metal2. The receiving cell is taken as an
+sg13g2_buf_4, whose input is 3.46 fF at the slow corner. That is the largest
+of the likely receivers (a flop's data input takes 1.3 to 2.6 fF and an
+sg13g2_buf_2 2.5 fF).
+
+=====  ==================  =====================  ===========  ===================
+Edge   Wire, fF            Output load, fF        Input load,  Driver
+                                                  fF
+=====  ==================  =====================  ===========  ===================
+West   400 x 0.1828 = 73   none                   73           sg13g2_buf_1
+East   400 x 0.1828 = 73   73 + 3.5 = 77          73           sg13g2_buf_1
+North  1,000 x 0.1691      169 + 3.5 = 173        169          sg13g2_buf_2
+       = 169
+=====  ==================  =====================  ===========  ===================
+
+An output's load is its wire and the receiving cell. An input's load is the
+wire alone, which the neighbour's driver sees on top of the block's own pin
+capacitance. The drivers are the flow's port buffer, sg13g2_buf_1, which also
+drives every output of this block on the reference layout. On the north edge
+the wire and the block's pin come to more than the 0.3 pF that an
+sg13g2_buf_1 may drive (0.307 pF at ``scan_in[0]`` on the reference layout),
+so the next size up, sg13g2_buf_2, is taken there. The clocks are driven by
+an sg13g2_buf_4 and carry no wire load, because the chip's tree times its own
+wire up to the pins.
+
+The loads lump the wire's capacitance at the pin and leave out its
+resistance (1.54 ohm/um on Metal3 and 2.54 ohm/um on Metal2). The wire's own
+delay, half of its resistance times its capacitance, is about 0.02 ns on the
+west and east edges and 0.21 ns on the north edge. Count it in the part of
+each budget outside the block.
 
 Port timing
------------
+~~~~~~~~~~~
 
 The block meets its timing with these delays outside it, measured from the
-mean clock arrival at its registers. Ports are driven by an sg13g2_buf_4
-and loaded with 10 fF.
+mean clock arrival at its registers:
 
 ==================  ==========  =================  ==================
 Ports               Clock       Input delay, ns    Output delay, ns
@@ -169,20 +342,67 @@ Ports               Clock       Input delay, ns    Output delay, ns
                                 0 to 10.0 (shift)  0 to 10.0 (shift)
 ==================  ==========  =================  ==================
 
-``rst_n`` and ``presetn`` are asynchronous and each is released through its
-own synchronizer.
+``scan_in[7]`` and ``scan_out[7]`` belong to ``pclk`` and the other scan bits
+to ``clk``. ``rst_n`` and ``presetn`` are asynchronous, and each is bounded
+instead to one period of its own clock. With the drive and load above, the
+ports of the reference layout have this slack in functional mode, with the
+worst slew at a pin and the largest load on the cell that drives a port's
+net:
 
-Test
-----
+===================  =========  ========  ========  ==========  ===============
+Ports                Setup,     Hold,     Slew,     Load, pF    Run
+                     slow, ns   fast, ns  slow, ns
+===================  =========  ========  ========  ==========  ===============
+``smp_*``            3.043      0.227     0.536     0.105       reference build
+``rec_ready``        1.005      0.353     0.425     0.083       reference build
+``rec_valid``,       3.883      0.261     0.492     0.095       reference build
+``rec_data``
+``apb_*`` inputs     4.400      0.345     0.669     0.261       reference build
+``apb_*`` outputs    8.035      0.455     1.113     0.218       reference build
+``scan_in``          2.374      0.342     0.786     0.307       reference build
+``scan_out``         2.126      0.439     0.897     0.176       reference build
+``rst_n``            6.690                0.460     0.090       reference build
+``presetn``          18.517               0.453     0.176       reference build
+===================  =========  ========  ========  ==========  ===============
 
-Tie ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode both
-are high and both clocks run at 25 MHz. Chains 0 to 6 hold the ``clk`` flops
-(1,023 or 1,024 each) and chain 7 the 651 ``pclk`` flops, entering at
-``scan_in[n]`` and leaving at ``scan_out[n]``.
+Every slew is within the kit's 2.5 ns limit and every load within the
+driving cell's own limit, and no port has a slew, capacitance or fanout
+violation at any corner. These figures come from the flow's extraction.
+Sign-off extracts the layout again, and with the earlier port loads it read a
+worst setup slack of 0.778 ns where the flow's final report read 1.11 ns (run
+record Layout sign-off), so expect the port slack to come out lower there.
 
-Fill and density
-----------------
+History banks and the channel count
+-----------------------------------
 
-The block holds filler cells only, with no metal fill. Its layout passed the
-kit's main and extra DRC rules without the density rules, so run the kit's
-metal fill and density check over the block at chip level.
+Each channel keeps its history in two banks, so three channels use six
+macros. Channels 0 and 1 form the north block of four banks and channel 2 the
+south block of two. A history read selects 4:1 within the north block and
+2:1 within the south block, then 2:1 between the blocks into the mux register
+in the middle band, so the read select is 6:1 in all. The RTL keeps the
+select of four channels with the two missing banks of the south block reading
+0, and synthesis reduces it. At four channels both blocks hold four banks and
+the select is 8:1. The read latency is four cycles at either count.
+
+The channel count is set by the parameter ``CHANNELS``, which the Makefile
+passes to every step. The specification takes the count whose synthesized
+area comes nearest its planned 1.7 mm2, and trial synthesis put three
+channels at 1.71 mm2 and four at 2.20 mm2 (run record Trial synthesis at 3, 4
+and 5 channels). A four-channel build changes the following:
+
+* ``CHANNELS`` becomes 4, and the block holds eight macros, eight arms and a
+  record queue of eight.
+* The outline is sized again from synthesis at 52% starting utilization and
+  1.5:1. With the trial's 1,141,048 um2 of cells with scan flops and eight
+  macros, the core comes to about 2,600 x 1,730 um.
+* Its 65,731 cells in trial synthesis are over the specification's ceiling
+  of 62,000, and the larger outline is over its outline goal, so the
+  specification must change first.
+* Trial synthesis (``make synth-trial``) and the floorplan must be run again.
+  The macro placement and the floorplan and clock checks are written for
+  banks 0 to 5, and the south block becomes two facing pairs like the north
+  block.
+* The supply feed points are written again by ``make supply`` for the new
+  outline, and every figure in this guide is measured again.
+
+The ports and the pin order do not change.

@@ -63,6 +63,38 @@ input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.5]
 
 # Drive and load of every port
+# The neighbours lie 400 um of Metal3 from the west and east edges and 1,000 um of Metal2
+# from the north edge, and take each output in a cell no larger than an sg13g2_buf_4.
+# They drive the north inputs through an sg13g2_buf_2, because that wire and the
+# block's own pin come to more than an sg13g2_buf_1 may drive.
+[[timing.port]]
+name = "smp_*"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = "rec_*"
+driver = "sg13g2_buf_1"
+load_ff = 77
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "apb_*"
+driver = "sg13g2_buf_2"
+load_ff = 173
+
+[[timing.port]]
+name = "scan_*"
+driver = "sg13g2_buf_2"
+load_ff = 173
+
+# Clocks, from the chip's tree
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
