@@ -58,6 +58,29 @@ for {set bank 0} {$bank < 6} {incr bank} {
     puts [format "post_cts: bank %d read registers %.3f ns after A_CLK, %d buffers added" $bank $offset $inserted]
 }
 
+# Keep the port buffers
+# Timing repair removes buffers that it finds of no use, a port's own among them, and
+# every port must meet a buffer before any logic.
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "post_cts: $kept port buffers kept out of timing repair"
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
