@@ -27,7 +27,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "sbt_tb", "files": ["model/sbt_model.sv", "tb/sbt_tb.sv"], "inc": [], "data": [], "seconds": 12,
+  "bench": {"top": "sbt_tb", "files": ["model/sbt_model.sv", "tb/sbt_tb.sv"], "inc": [], "data": [], "seconds": 21,
             "plusargs": ["+test=workload", "+test=predict", "+test=phase", "+test=vote", "+test=stall", "+test=gaps",
                          "+test=enable", "+test=core_reset", "+test=apb_reset", "+test=short_reset",
                          "+test=registers", "+test=history"]},

@@ -248,8 +248,10 @@ Voter
 
 For channel c, active in dump n, the voter reads entries n, n - 4, ...,
 n - 1020 (mod 1024), one a cycle, j = 0 to 255. Entry n - 4j takes part only
-when 4j is less than the channel's fill count after this dump's write. The
-correlation is
+when 4j is less than the channel's fill count after this dump's write. Only the
+entries that take part are read. Between reads the voter's address register
+and the bank read registers keep their values, so the read path holds the last
+entry read. The correlation is
 
 C = sum over those entries of (I_U I_L + Q_U Q_L)
 

@@ -33,6 +33,16 @@ module sbt_tb;
   localparam int REG_STATUS = 3;
   localparam int REG_COMMIT = 4;
 
+  // Read latency candidates and the voter's schedule in clk edges after E(n)
+  localparam int LATENCY_MIN = 1;
+  localparam int LATENCY_MAX = 8;
+  localparam int READ_CYCLES = 4;
+  localparam int READ_START = 41;
+  localparam int DATA_START = 45;
+  localparam int DECIDE_EDGE = 309;
+  localparam int PATH_CYCLES = 64 + 256 * CHANNELS;
+  localparam int UNKNOWN = 2;
+
   // Ports
   logic clk = 0;
   logic rst_n = 1;
@@ -65,6 +75,9 @@ module sbt_tb;
   real clk_period = 8.70;
   bit compare_on = 0;
   int errors = 0;
+  bit latency_on = 0;
+  bit measure_only = 0;
+  bit poll_on = 1;
 
   typedef struct {
     bit [31:0] data;
@@ -83,6 +96,8 @@ module sbt_tb;
   // Fail at once, so that a broken design stops early
   function automatic void fail(string text);
     errors++;
+    if (measure_only) return;
+    if (latency_on && latency_count() == 1) latency_figure();
     $display("BENCH FAIL %s: %s (%0.2f ns, cycle %0d)", test_name, text, $realtime, model.cycle);
     $finish;
   endfunction
@@ -106,6 +121,11 @@ module sbt_tb;
   always @(posedge clk) begin
     model.clock_edge(rst_n, smp_valid, smp_i, smp_q, rec_ready);
     if (model.errors > 0) fail("reference model check");
+    if (latency_on && model.busy) begin
+      automatic longint k = model.cycle - model.dump_edge;
+      if (k == 28) latency_reads();
+      for (int c = 0; c < CHANNELS; c++) if (k == DECIDE_EDGE + 256 * c && model.busy_active[c]) latency_vote(c);
+    end
   end
 
   // Reset history seen by the APB side
@@ -642,19 +662,223 @@ module sbt_tb;
 
   // Record port, compared with the model at every edge
   always @(negedge clk) begin
+    if (latency_on && rec_valid === 1'b1 && !$isunknown(rec_data[63:48])) latency_observe(rec_data);
     if (compare_on) begin
       if (rec_valid !== model.rec_valid)
-        fail($sformatf("rec_valid %b, model %b%s", rec_valid, model.rec_valid,
-                       model.rec_valid ? {" with ", record_text(model.rec_data)} : ""));
-      if (model.rec_valid && rec_data !== model.rec_data)
-        fail($sformatf("rec_data 0x%016h (%s), model 0x%016h (%s)", rec_data, record_text(rec_data),
-                       model.rec_data, record_text(model.rec_data)));
+        record_mismatch($sformatf("rec_valid %b, model %b%s", rec_valid, model.rec_valid,
+                                  model.rec_valid ? {" with ", record_text(model.rec_data)} : ""));
+      if (compare_on && model.rec_valid && rec_data !== model.rec_data)
+        record_mismatch($sformatf("rec_data 0x%016h (%s), model 0x%016h (%s)", rec_data, record_text(rec_data),
+                                  model.rec_data, record_text(model.rec_data)));
       if (model.rec_valid && rec_ready) begin
         received_t item;
         item.data = rec_data;
         item.cycle = model.cycle + 1;
         received.push_back(item);
       end
+    end
+  end
+
+  // History read latency from the decisions in the records
+  // The vote is timed by the dump sequencer, so a slower read path moves no record and shows only
+  // in which entries the vote sums. Candidate latency L gives the voter's data register the entry
+  // that the read path held L cycles before, and each decision rules out the candidates that would
+  // have decided otherwise.
+  longint diverged_edge = 0;
+  bit latency_alive[LATENCY_MAX + 1];
+  bit latency_known[LATENCY_MAX + 1][CHANNELS];
+  longint latency_corr[LATENCY_MAX + 1][CHANNELS];
+  int latency_decision[LATENCY_MAX + 1][CHANNELS];
+  bit latency_waiting[CHANNELS];
+  bit [15:0] latency_dump[CHANNELS];
+  bit [63:0] path_data[PATH_CYCLES];
+  bit path_known[PATH_CYCLES];
+  bit [63:0] carried_data = 0;
+  bit carried_known = 0;
+  int latency_votes = 0;
+  int separating_votes = 0;
+
+  function automatic void latency_start();
+    latency_on = 1;
+    carried_known = 0;
+    for (int latency = 0; latency <= LATENCY_MAX; latency++) begin
+      latency_alive[latency] = latency >= LATENCY_MIN;
+      for (int c = 0; c < CHANNELS; c++) begin
+        latency_known[latency][c] = 0;
+        latency_decision[latency][c] = 0;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) latency_waiting[c] = 0;
+  endfunction
+
+  function automatic int latency_count();
+    int count = 0;
+    for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) count += latency_alive[latency];
+    return count;
+  endfunction
+
+  function automatic string latency_list();
+    string text = "";
+    for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++)
+      if (latency_alive[latency]) text = {text, $sformatf(" %0d", latency)};
+    return text;
+  endfunction
+
+  // Candidate that a threshold is chosen against: the specified one while it stands
+  function automatic int latency_reference();
+    if (latency_alive[READ_CYCLES]) return READ_CYCLES;
+    for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) if (latency_alive[latency]) return latency;
+    return -1;
+  endfunction
+
+  function automatic longint product(bit [63:0] entry);
+    return longint'(sext16(entry[63:48])) * sext16(entry[31:16]) + longint'(sext16(entry[47:32])) * sext16(entry[15:0]);
+  endfunction
+
+  // Reads of the dump in flight, once every channel has written its entry
+  function automatic void latency_reads();
+    bit [63:0] data = carried_data;
+    bit known = carried_known;
+    for (int x = 0; x < PATH_CYCLES; x++) begin
+      int c = (x - READ_START) / 256;
+      int j = (x - READ_START) % 256;
+      if (x >= READ_START && c < CHANNELS && model.busy_active[c] && 4 * j < model.fill[c]) begin
+        data = model.history[c][(int'(model.busy_dump) - 4 * j + 4 * HISTORY) % HISTORY];
+        known = 1;
+      end
+      path_data[x] = data;
+      path_known[x] = known;
+    end
+    carried_data = data;
+    carried_known = known;
+
+    // Correlation that each candidate gives
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!model.busy_active[c]) continue;
+      for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) begin
+        longint corr = 0;
+        bit known_all = 1;
+        for (int j = 0; j < 256 && 4 * j < model.fill[c]; j++) begin
+          int x = DATA_START + 256 * c + j - latency;
+          if (!path_known[x]) known_all = 0;
+          else corr += product(path_data[x]);
+        end
+        latency_corr[latency][c] = corr;
+        latency_known[latency][c] = known_all;
+      end
+      if (!latency_known[READ_CYCLES][c] || latency_corr[READ_CYCLES][c] != model_correlation(c))
+        fail($sformatf("latency measurement out of step with the model for channel %0d", c));
+    end
+  endfunction
+
+  function automatic int latency_outcome(int latency, int c, longint threshold);
+    longint corr = latency_corr[latency][c];
+    if (!latency_known[latency][c] || latency_decision[latency][c] == UNKNOWN) return UNKNOWN;
+    if (corr < -threshold) return 1;
+    if (corr > threshold) return 0;
+    return latency_decision[latency][c];
+  endfunction
+
+  // Each candidate's decision, with the threshold that the vote used
+  function automatic void latency_vote(int c);
+    longint threshold = 256 * longint'(model.vote_t);
+    for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) begin
+      // A channel that has just started votes from a cleared decision
+      if (model.fill[c] == 1) latency_decision[latency][c] = 0;
+      if (latency_alive[latency]) latency_decision[latency][c] = latency_outcome(latency, c, threshold);
+    end
+    latency_waiting[c] = 1;
+    latency_dump[c] = model.busy_dump;
+    latency_votes++;
+    if (model.verbose)
+      for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++)
+        $display("latency: dump %0d ch%0d L=%0d alive %0d known %0d C=%0d T=%0d d=%0d", model.busy_dump, c, latency,
+                 latency_alive[latency], latency_known[latency][c], latency_corr[latency][c], threshold,
+                 latency_decision[latency][c]);
+  endfunction
+
+  // The first showing of the record that carries a vote's decision
+  function automatic void latency_observe(bit [63:0] record);
+    int c = record[63:61];
+    int decided = record[58];
+    string ruled_out = "";
+    if (c >= CHANNELS || !latency_waiting[c] || record[57:48] != latency_dump[c][9:0]) return;
+    latency_waiting[c] = 0;
+    for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) begin
+      if (latency_alive[latency] && latency_decision[latency][c] != UNKNOWN && latency_decision[latency][c] != decided) begin
+        latency_alive[latency] = 0;
+        ruled_out = {ruled_out, $sformatf(" %0d", latency)};
+      end
+      latency_decision[latency][c] = decided;
+    end
+    if (ruled_out != "")
+      note($sformatf("dump %0d channel %0d decision %0d rules out read latencies%s, left%s", latency_dump[c], c,
+                     decided, ruled_out, latency_list()));
+  endfunction
+
+  // Threshold steps that part the fewest candidates from the reference, if any threshold parts them
+  function automatic bit separating_steps(int c, output bit [31:0] steps);
+    longint options[$];
+    int reference = latency_reference();
+    int best = 0;
+    bit best_holds = 0;
+    options.push_back(0);
+    options.push_back(64'hFFFFFFFF);
+    for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) begin
+      longint size = latency_corr[latency][c] < 0 ? -latency_corr[latency][c] : latency_corr[latency][c];
+      if (!latency_alive[latency] || !latency_known[latency][c] || size == 0) continue;
+      options.push_back((size - 1) / 256);
+      options.push_back((size + 255) / 256);
+    end
+    steps = 0;
+    if (reference < 0) return 0;
+    foreach (options[i]) begin
+      longint option = options[i] > 64'hFFFFFFFF ? 64'hFFFFFFFF : options[i];
+      int expected = latency_outcome(reference, c, 256 * option);
+      int parted = 0;
+      bit holds = expected == latency_decision[reference][c];
+      if (expected == UNKNOWN) continue;
+      for (int latency = LATENCY_MIN; latency <= LATENCY_MAX; latency++) begin
+        int outcome = latency_outcome(latency, c, 256 * option);
+        if (latency_alive[latency] && latency != reference && outcome != UNKNOWN && outcome != expected) parted++;
+      end
+      if (parted > 0 && (best == 0 || parted < best || (parted == best && holds && !best_holds))) begin
+        best = parted;
+        best_holds = holds;
+        steps = 32'(option);
+      end
+    end
+    return best > 0;
+  endfunction
+
+  function automatic void latency_figure();
+    int latency = latency_reference();
+    $display("FIGURE history_read_cycles %0d", latency);
+    if (latency > READ_CYCLES)
+      $display("BENCH FAIL %s: history read takes %0d cycles, more than %0d", test_name, latency, READ_CYCLES);
+  endfunction
+
+  // After a record differs, keep measuring so that the failure names the latency
+  function automatic void record_mismatch(string text);
+    if (!latency_on || measure_only || latency_count() <= 1) begin
+      fail(text);
+      return;
+    end
+    errors++;
+    $display("BENCH FAIL %s: %s (%0.2f ns, cycle %0d)", test_name, text, $realtime, model.cycle);
+    note($sformatf("records no longer compared, read latencies%s still measured", latency_list()));
+    compare_on = 0;
+    measure_only = 1;
+    poll_on = 0;
+    diverged_edge = model.cycle;
+  endfunction
+
+  // End a diverged run once the latency is known, or after 64 more dumps
+  always @(posedge clk) begin
+    if (measure_only && (latency_count() <= 1 || model.cycle > diverged_edge + 64 * 4 * DUMP_SAMPLES)) begin
+      if (latency_count() == 1) latency_figure();
+      else $display("BENCH FAIL %s: history read latency undecided, candidates%s", test_name, latency_list());
+      $finish;
     end
   end
 
@@ -700,7 +924,6 @@ module sbt_tb;
     end while (value[0]);
   endtask
 
-  bit poll_on = 1;
   int poll_next = 0;
 
   task automatic poll_one();
@@ -933,6 +1156,16 @@ module sbt_tb;
                      decision_changes()));
     if (unresolved_data.size() > 0) fail("a write cut by a reset was never resolved");
     if (cut_commit) fail("a predict commit cut by presetn was never resolved");
+
+    // Read latency, once the runs that measure it have no record left to compare
+    if (measure_only) forever @(posedge clk);
+    if (latency_on) begin
+      if (latency_count() != 1) fail($sformatf("history read latency undecided, candidates%s", latency_list()));
+      note($sformatf("read latency from %0d votes, %0d of them with a threshold between candidates", latency_votes,
+                     separating_votes));
+      latency_figure();
+      if (latency_reference() > READ_CYCLES) $finish;
+    end
     note($sformatf("%0d records, %0d samples, %0d APB reads, %0d writes, %0d error responses, %0d cycles",
                    received.size(), model.samples_accepted, apb_reads, apb_writes, apb_errors_seen, model.cycle));
     $display("BENCH PASS");
@@ -948,8 +1181,12 @@ module sbt_tb;
     for (int c = 0; c < CHANNELS; c++)
       tone_predicts(c, 1, turns(0.00004 * (c + 1)), turns(0.03 * c), 48'sd3 << (20 + c));
     apb_write(ADDR_CTRL, ALL);
+    latency_start();
     note("all channels enabled from dump 1");
-    wait_dump(7);
+    for (int n = 2; n <= 7; n++) begin
+      wait_dump(n);
+      tune_votes();
+    end
     records_drained();
 
     // Throughput of the slowest channel
@@ -1819,6 +2056,8 @@ module sbt_tb;
   // Vote thresholds within 128 of the correlation, on the side where a small error in it
   // changes the decision; where no threshold can do that, a random one
   int sensitive_votes = 0;
+  int fixed_vote_channel = -1;
+  bit [31:0] fixed_vote_steps = 0;
 
   task automatic tune_votes();
     longint start = model.dump_edge;
@@ -1831,7 +2070,11 @@ module sbt_tb;
       size = (corr < 0) ? -corr : corr;
       below = (size - 1) / 256;
       above = size / 256 + 1;
-      if ((corr < 0) != model.decision[c] && corr != 0) begin
+      if (c == fixed_vote_channel) begin
+        steps = fixed_vote_steps;
+      end else if (latency_on && latency_count() > 1 && separating_steps(c, steps)) begin
+        separating_votes++;
+      end else if ((corr < 0) != model.decision[c] && corr != 0) begin
         steps = (size - 256 * below < 256 * above - size) ? below : above;
         sensitive_votes++;
       end else
@@ -1943,37 +2186,117 @@ module sbt_tb;
     end
   endtask
 
-  // Run: past dump 512, so that every channel votes over both of its banks
+  // Run: past dump 1,030, so that every channel votes over a full history in both of its banks,
+  // with the lower arm of one channel turned half a cycle and back once the history is full
+  localparam int FLIP = 1;
+  localparam int ALIGN_DUMP = 1020;
+  localparam int OFFSET_DUMP = 1028;
+  localparam int BACK_DUMP = 1044;
+  localparam int HISTORY_END = 1064;
+
+  // Record of channel c for a dump within the last 1,024
+  function automatic int decision_of(int c, int dump);
+    for (int r = received.size() - 1; r >= 0; r--)
+      if (received[r].data[63:61] == c && received[r].data[57:48] == 10'(dump)) return received[r].data[58];
+    return -1;
+  endfunction
+
   task automatic run_history();
+    int flip_set = -1;
+    int flip_clear = -1;
+    bit lock_set_seen = 0;
+    bit lock_clear_seen = 0;
+    bit [31:0] value;
     two_tones(0.0771, -0.1307, 600.0, 40);
     bring_up(FEED_FULL);
     apb_write(gain_addr(LAST), gain_word(20, 26, 30, 5));
 
     // Arms off their tones by different amounts, so that the products turn from dump to dump;
-    // rates with many bits set, because over 500 dumps even their low bits reach the record phase
+    // rates with many bits set, because over 1,000 dumps even their low bits reach the record phase.
+    // The arms of channel FLIP turn an eighth of a cycle apart each dump with no rate, so that its
+    // entries four dumps apart alternate in sign and its vote stays small until the arms are aligned.
     for (int c = 0; c < CHANNELS; c++) begin
-      stage_predict(tone_predict_phase(0, 1, turns(0.1 * c)), tone_freq[0] + turns(0.00011 * (c + 1)),
-                    48'sh000000A55A3C >> c);
+      bit steady = c == FLIP;
+      stage_predict(tone_predict_phase(0, 1, turns(0.1 * c)),
+                    tone_freq[0] + (steady ? 64'sd1 <<< 35 : turns(0.00011 * (c + 1))), steady ? 0 : 48'sh000000A55A3C >> c);
       commit(c, 0, 1);
-      stage_predict(tone_predict_phase(1, 1, 0), tone_freq[1] - turns(0.00007 * (c + 2)), -(48'sh0000005AC3E9 << c));
+      stage_predict(tone_predict_phase(1, 1, 0), tone_freq[1] - (steady ? 64'sd1 <<< 35 : turns(0.00007 * (c + 2))),
+                    steady ? 0 : -(48'sh0000005AC3E9 << c));
       commit(c, 1, 1);
     end
     apb_write(ADDR_CTRL, ALL);
+    latency_start();
     poll_on = 0;
-    for (int n = 2; n <= 519; n++) begin
+
+    for (int n = 2; n <= HISTORY_END; n++) begin
       wait_dump(n);
       tune_votes();
-      if (n % 64 == 0) note($sformatf("dump %0d", n));
-    end
+      if (n % 128 == 0) note($sformatf("dump %0d, read latencies left%s", n, latency_list()));
 
-    // Status over the last dumps
-    poll_on = 1;
-    wait_dump(520);
+      // Both banks in use
+      if (n == 520) begin
+        records_drained();
+        read_expect(ADDR_DUMP, model.dump_count, "DUMP");
+        for (int c = 0; c < CHANNELS; c++) read_expect(fill_addr(c), 519, $sformatf("FILL of channel %0d", c));
+        for (int c = 0; c < CHANNELS; c++)
+          if (count_records(c, 519) != 1) fail($sformatf("no record of channel %0d for dump 519", c));
+      end
+
+      // Channel FLIP with both arms on their tones, then its lower arm half a cycle off and back
+      if (n == ALIGN_DUMP - 1) begin
+        note($sformatf("channel %0d arms on their tones from dump %0d, tones raised", FLIP, ALIGN_DUMP));
+        tone_amp[0] = 950.0;
+        tone_amp[1] = 950.0;
+        stage_predict(tone_predict_phase(0, ALIGN_DUMP, 0), tone_freq[0], 0);
+        commit(FLIP, 0, ALIGN_DUMP);
+        stage_predict(tone_predict_phase(1, ALIGN_DUMP, 0), tone_freq[1], 0);
+        commit(FLIP, 1, ALIGN_DUMP);
+        fixed_vote_channel = FLIP;
+        // Half an aligned product, so that the decision moves only when the aligned entries outweigh
+        // the others by more than one
+        fixed_vote_steps = 32'h1C000;
+      end
+      if (n == OFFSET_DUMP - 1) begin
+        note($sformatf("channel %0d lower arm half a cycle off from dump %0d", FLIP, OFFSET_DUMP));
+        stage_predict(tone_predict_phase(1, OFFSET_DUMP, 64'sd1 <<< 47), tone_freq[1], 0);
+        commit(FLIP, 1, OFFSET_DUMP);
+      end
+      if (n == BACK_DUMP - 1) begin
+        note($sformatf("channel %0d lower arm back on its tone from dump %0d", FLIP, BACK_DUMP));
+        stage_predict(tone_predict_phase(1, BACK_DUMP, 0), tone_freq[1], 0);
+        commit(FLIP, 1, BACK_DUMP);
+      end
+
+      // Decision and fill count over APB once the records of the dump are out
+      if (n >= ALIGN_DUMP) begin
+        idle_until(model.dump_edge + 1150);
+        read_expect(ADDR_LOCK, model.status_word(S_LOCK), $sformatf("LOCK after dump %0d", n - 1));
+        apb_read(ADDR_LOCK, value);
+        if (value[16 + FLIP]) lock_set_seen = 1;
+        else if (lock_set_seen) lock_clear_seen = 1;
+        note($sformatf("dump %0d: channel %0d correlation %0d, decision %0d", n - 1, FLIP, model_correlation(FLIP),
+                       value[16 + FLIP]));
+        if (n > 1025) for (int c = 0; c < CHANNELS; c++) read_expect(fill_addr(c), 1024, $sformatf("FILL of channel %0d", c));
+      end
+    end
     records_drained();
+
+    // The offset must set the decision of every residue of the dump count, and the return clear it
+    for (int n = OFFSET_DUMP - 4; n < HISTORY_END; n++) begin
+      int d = decision_of(FLIP, n);
+      if (d < 0) fail($sformatf("no record of channel %0d for dump %0d", FLIP, n));
+      if (n < OFFSET_DUMP && d != 0) fail($sformatf("decision of channel %0d set before the offset, dump %0d", FLIP, n));
+      if (n >= BACK_DUMP - 4 && n < BACK_DUMP && d != 1)
+        fail($sformatf("decision of channel %0d clear at dump %0d with the lower arm half a cycle off", FLIP, n));
+      if (n >= HISTORY_END - 4 && d != 0)
+        fail($sformatf("decision of channel %0d still set at dump %0d with the arms aligned", FLIP, n));
+      if (n >= OFFSET_DUMP && flip_set < 0 && d == 1) flip_set = n;
+      if (n >= BACK_DUMP && flip_clear < 0 && d == 0) flip_clear = n;
+    end
+    if (!lock_set_seen || !lock_clear_seen) fail("LOCK never showed the decision set and cleared again");
+    note($sformatf("channel %0d decision set at dump %0d and cleared at dump %0d", FLIP, flip_set, flip_clear));
+    for (int c = 0; c < CHANNELS; c++) read_expect(fill_addr(c), 1024, $sformatf("FILL of channel %0d", c));
     read_expect(ADDR_DUMP, model.dump_count, "DUMP");
-    for (int c = 0; c < CHANNELS; c++) read_expect(fill_addr(c), 519, $sformatf("FILL of channel %0d", c));
-    for (int c = 0; c < CHANNELS; c++)
-      if (count_records(c, 519) != 1) fail($sformatf("no record of channel %0d for dump 519", c));
     finish_pass();
   endtask
 
@@ -1983,7 +2306,7 @@ module sbt_tb;
     void'($value$plusargs("seed=%d", seed));
     model.verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    if (test_name == "history") watchdog_us = 10500.0;
+    if (test_name == "history") watchdog_us = 20000.0;
     fork
       watchdog();
     join_none
