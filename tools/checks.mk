@@ -1,6 +1,6 @@
 # Project checks beyond sign-off
 
-CHECK_TARGETS = history-latency history-latency-bad scan-shift scan-shift-bad xprop-reset xprop-reset-bad \
+CHECK_TARGETS = history-latency history-latency-bad history-figure-bad scan-shift scan-shift-bad xprop-reset xprop-reset-bad \
     clock-tree clock-tree-bad em-check em-check-bad
 
 CHECK_DIR = $(BUILD)/checks
@@ -70,6 +70,40 @@ history-latency-bad:
 	        { echo "$@: FAIL, $$run failed without measuring a longer read"; exit 1; }; \
 	done
 	@echo "$@: pass, both simulators refused the extra stage"
+
+# Read latency measured by the top-level bench, against the same history with one more read stage
+FIGURE_DIR = $(CHECK_DIR)/history-figure-bad
+FIGURE_RUNS = history workload
+FIGURE_FILES = $(SIM_MODELS) $(subst rtl/sbt_history.sv,$(FIGURE_DIR)/sbt_history.sv,$(RTL_FILES)) $(SIM_BENCH)
+
+# A log passes the case when its run failed and measured exactly 5 cycles
+figure_refused = grep -q '^BENCH FAIL' $(1) && ! grep -q '^BENCH PASS' $(1) && \
+    grep -qx 'FIGURE history_read_cycles 5' $(1)
+
+history-figure-bad:
+	@mkdir -p $(FIGURE_DIR)
+	@$(call apply_case,tests/cases/history_extra_stage.sed,rtl/sbt_history.sv,$(FIGURE_DIR)/sbt_history.sv,$@)
+	@echo "$@: the top-level bench must measure a 5-cycle history read and fail"
+	@echo "$@: building $(SIM_TOP) in Verilator, log in $(FIGURE_DIR)/verilator_build.log"
+	@$(CHECK_VERILATOR) --top-module $(SIM_TOP) -Mdir $(FIGURE_DIR)/verilator -o V$(SIM_TOP) $(FIGURE_FILES) \
+	    > $(FIGURE_DIR)/verilator_build.log 2>&1 || \
+	    { tail -20 $(FIGURE_DIR)/verilator_build.log; echo "$@: FAIL the Verilator build"; exit 1; }
+	@failed=0; \
+	for run in $(FIGURE_RUNS); do \
+	    echo "$@: $$run in Verilator, log in $(FIGURE_DIR)/verilator_$$run.log"; \
+	    $(CHECK_TIMEOUT) $(FIGURE_DIR)/verilator/V$(SIM_TOP) +test=$$run +period_ns=$(SIM_PERIOD_NS) \
+	        > $(FIGURE_DIR)/verilator_$$run.log 2>&1; \
+	    echo "$@: $$run in the simulator, log in $(FIGURE_DIR)/poppy_$$run.log"; \
+	    $(CHECK_TIMEOUT) $(CHECK_POPPY) --top $(SIM_TOP) --cache $(FIGURE_DIR)/poppy $(FIGURE_FILES) \
+	        +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(FIGURE_DIR)/poppy_$$run.log 2>&1; \
+	    for log in $(FIGURE_DIR)/verilator_$$run.log $(FIGURE_DIR)/poppy_$$run.log; do \
+	        grep -h '^FIGURE history_read_cycles\|^BENCH' $$log | head -3; \
+	        if ! $(call figure_refused,$$log); then \
+	            echo "$@: FAIL, $$log does not fail with a 5-cycle read"; failed=$$((failed + 1)); fi; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+	@echo "$@: pass, both runs measured 5 cycles and failed in both simulators"
 
 # Scan shift through every chain of the stitched netlist
 SCAN_ODB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
