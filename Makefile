@@ -370,25 +370,35 @@ test: $(BENCH_TARGETS)
 	@test -n "$(BENCH_TARGETS)" || { echo "test: no testbench target, tools/sim.mk sets BENCH_TARGETS"; exit 1; }
 
 # Pictures of the floorplan, placement and routed layout
-pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png
+# doc/layout.png and doc/floorplan.png are copies of layout.png and floorplan.png below.
+PICTURES = $(BUILD)/pictures
 
-# $(1) DEF, $(2) picture, $(3) optional microns a pixel.
+pictures: $(PICTURES)/layout.png $(PICTURES)/floorplan.png $(PICTURES)/place.png $(PICTURES)/final.png
+
+# $(1) DEF, $(2) picture, $(3) view (layout or floorplan), $(4) width in pixels.
 define picture
 mkdir -p $(dir $(2)) && env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(1) SBT_IMAGE=$(2) \
-    $(if $(3),SBT_RESOLUTION=$(3)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(2).log 2>&1
+    SBT_VIEW=$(3) SBT_WIDTH=$(4) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(2).log 2>&1 || \
+    { tail -5 $(2).log; exit 1; }
 endef
 
-$(BUILD)/pictures/floorplan.png: $(RESULTS)/2_floorplan.def flow/picture.tcl
-	@$(call picture,$<,$@)
+$(PICTURES)/place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	@$(call picture,$<,$@,layout,1200)
 	@echo "pictures: $@"
 
-$(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
-	@$(call picture,$<,$@)
+$(PICTURES)/final.png: $(RESULTS)/6_final.gds.done flow/picture.tcl
+	@$(call picture,$(RESULTS)/6_final.def,$@,layout,1200)
 	@echo "pictures: $@"
 
-$(BUILD)/pictures/final.png: $(RESULTS)/6_final.gds.done flow/picture.tcl
-	@$(call picture,$(RESULTS)/6_final.def,$@,4.0)
+# Reduce the README picture to 64 colours
+$(PICTURES)/layout.png: $(RESULTS)/6_final.gds.done flow/picture.tcl
+	@$(call picture,$(RESULTS)/6_final.def,$(PICTURES)/layout_full.png,floorplan,960)
+	@convert $(PICTURES)/layout_full.png +dither -colors 64 -strip png8:$@
 	@echo "pictures: $@"
+
+$(PICTURES)/floorplan.png: $(RESULTS)/6_final.gds.done scripts/floorplan_picture.py
+	@python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEFS) $(MACRO_LEF) \
+	    --output $@ --title "Sampit-SBT floorplan by unit" --note "Drawn from 6_final.def"
 
 clean:
 	rm -rf $(BUILD)/*
