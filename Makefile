@@ -237,33 +237,202 @@ $(STAMPS)/gds.inputs: $(RESULTS)/5_route.odb.done FORCE
 # Each corner's timing model is written in a session of its own, since with several
 # corners loaded a model takes another corner's delays. Their constraints leave out the
 # driving cells, which name the slow library and would count in every arc.
+# The constraints of each mode are written from constraints/sbt.sdc with the mean clock
+# arrivals as plain values, so that they need neither sign-off's helper nor SIGNOFF_MODE.
+# The arrivals are measured with the kit's libraries, which a chip session reads with the
+# views. The flow's copies are an older revision and move them by a few ps.
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEWS_WORK = $(BUILD)/views-work
+SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
+VIEW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+STA = sta -no_splash -threads $(THREADS) -exit
+
+# Flow and kit Liberty of a corner
+view_liberty = $(if $(filter slow,$(1)),$(STD_SLOW_LIB) $(MACRO_SLOW_LIB),$(if \
+    $(filter typ,$(1)),$(STD_TYP_LIB) $(MACRO_TYP_LIB),$(STD_FAST_LIB) $(MACRO_FAST_LIB)))
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+kit_liberty = $(KIT_LIBS)/sg13g2_stdcell/lib/$(notdir $(firstword $(call view_liberty,$(1)))) \
+    $(KIT_LIBS)/sg13g2_sram/lib/$(notdir $(lastword $(call view_liberty,$(1))))
+
 views: $(VIEWS)/sbt_top.lef
 
 $(VIEWS)/sbt_top.lef: $(STAMPS)/views.inputs
-	@echo "views: logs in $(VIEWS)"
-	@mkdir -p $(VIEWS)
-	@sed '/^set_driving_cell/d' $(RESULTS)/6_final.sdc > $(VIEWS)/sbt_top.sdc
+	@echo "views: logs in $(VIEWS_WORK)"
+	@rm -rf $(VIEWS) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	@sed '/^set_driving_cell/d' $(RESULTS)/6_final.sdc > $(VIEWS_WORK)/model.sdc
 	@cp $(RESULTS)/6_final.gds $(VIEWS)/sbt_top.gds
-	@cp $(RESULTS)/6_final.v $(VIEWS)/sbt_top.v
 	@cp $(RESULTS)/6_final.spef $(VIEWS)/sbt_top.spef
-	@set -e; for corner in slow typ fast; do \
+	@cp $(PIN_ORDER) $(VIEWS)/sbt_top.pins
+	@set -e; for corner in $(VIEW_CORNERS); do \
 	    case $$corner in \
-	        slow) libs="$(STD_SLOW_LIB) $(MACRO_SLOW_LIB)";; \
-	        typ) libs="$(STD_TYP_LIB) $(MACRO_TYP_LIB)";; \
-	        fast) libs="$(STD_FAST_LIB) $(MACRO_FAST_LIB)";; \
+	        slow) libs="$(call view_liberty,slow)";; \
+	        typ) libs="$(call view_liberty,typ)";; \
+	        fast) libs="$(call view_liberty,fast)";; \
 	    esac; \
-	    env SBT_LIBERTY="$$libs" SBT_ODB=$(RESULTS)/6_final.odb SBT_SDC=$(VIEWS)/sbt_top.sdc \
+	    env SBT_LIBERTY="$$libs" SBT_ODB=$(RESULTS)/6_final.odb SBT_SDC=$(VIEWS_WORK)/model.sdc \
 	        SBT_SPEF=$(VIEWS)/sbt_top.spef SBT_LIB=$(VIEWS)/sbt_top_$$corner.lib \
-	        $$([ $$corner = slow ] && echo SBT_LEF=$(VIEWS)/sbt_top.lef.new) \
-	        $(call pnr_script,flow/write_views.tcl) > $(VIEWS)/$$corner.log 2>&1 || \
-	        { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
-	    grep -h "^write_views:" $(VIEWS)/$$corner.log; \
+	        $$([ $$corner = slow ] && echo SBT_LEF=$(VIEWS)/sbt_top.lef.new SBT_NETLIST=$(VIEWS)/sbt_top.v) \
+	        SBT_REMOVE_CELLS="$(VIEW_FILL_CELLS)" \
+	        $(call pnr_script,flow/write_views.tcl) > $(VIEWS_WORK)/$$corner.log 2>&1 || \
+	        { tail -5 $(VIEWS_WORK)/$$corner.log; exit 1; }; \
+	    grep -h "^write_views:" $(VIEWS_WORK)/$$corner.log; \
+	done
+	@echo "views: mean clock arrivals in each mode and corner"
+	@set -e; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    case $$corner in \
+	        slow) libs="$(call kit_liberty,slow)";; \
+	        typ) libs="$(call kit_liberty,typ)";; \
+	        fast) libs="$(call kit_liberty,fast)";; \
+	    esac; \
+	    log=$(VIEWS_WORK)/arrival_$${mode}_$$corner.log; \
+	    env SBT_LIBERTY="$$libs" SBT_NETLIST=$(VIEWS)/sbt_top.v SBT_SPEF=$(VIEWS)/sbt_top.spef \
+	        SBT_SDC=constraints/sbt.sdc SBT_MODE=$$mode SBT_CORNER=$$corner \
+	        $(STA) flow/mean_arrival.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep -h "^mean_arrival: $$mode" $$log >> $(VIEWS_WORK)/arrivals.txt; \
+	done; done
+	@cat $(VIEWS_WORK)/arrivals.txt
+	@for mode in $(VIEW_MODES); do \
+	    tclsh flow/handoff_sdc.tcl constraints/sbt.sdc $$mode $(VIEWS_WORK)/arrivals.txt \
+	        $(VIEWS)/sbt_top_$$mode.sdc || exit 1; \
 	done
 	@mv $@.new $@
 
 $(STAMPS)/views.inputs: $(RESULTS)/6_final.gds.done FORCE
 	@flow/hash_inputs.sh $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
-	    $(RESULTS)/6_final.gds $(RESULTS)/6_final.v flow/write_views.tcl -- '$(PNR_VERSION)'
+	    $(RESULTS)/6_final.gds flow/write_views.tcl flow/mean_arrival.tcl flow/handoff_sdc.tcl \
+	    constraints/sbt.sdc $(SIGNOFF_SDC_HELPER) $(PIN_ORDER) flow/config.mk $(foreach corner,$(VIEW_CORNERS), \
+	    $(call kit_liberty,$(corner))) -- '$(PNR_VERSION)'
+
+# Check of each view against the routed block
+# The checks read the views and the routed block as they are and never rebuild them, so
+# run make views first. Every check runs even after a failure, so that one run lists
+# every miss.
+.PHONY: views-check views-check-lef views-check-liberty views-check-sdc views-check-bad
+VIEWS_CHECK = $(BUILD)/views-check
+VIEW_CHECKS = views-check-lef views-check-liberty views-check-sdc
+
+views-check:
+	@failed=""; \
+	for check in $(VIEW_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL$$failed"; exit 1; fi; \
+	echo "views-check: pass, abstract, timing models at $(VIEW_CORNERS) and constraints in $(VIEW_MODES)"
+
+# Abstract against the outline, pin order and supply straps
+check_lef = env SBT_CONFIG=flow/config.mk SBT_PIN_ORDER=$(PIN_ORDER) SBT_PIN_SCRIPT=flow/pins.tcl \
+    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/6_final.def SBT_ABSTRACT=$(1) \
+    $(OPENROAD) scripts/check_lef.tcl
+
+views_built = test -f $(VIEWS)/sbt_top.lef || { echo "$@: FAIL, no views in $(VIEWS), run make views"; exit 1; }
+
+views-check-lef:
+	@$(views_built)
+	@mkdir -p $(VIEWS_CHECK)
+	@$(call check_lef,$(VIEWS)/sbt_top.lef) > $(VIEWS_CHECK)/lef.log 2>&1; status=$$?; \
+	    grep "^check_lef" $(VIEWS_CHECK)/lef.log || tail -5 $(VIEWS_CHECK)/lef.log; exit $$status
+
+# Timing models against the block's own port timing
+# A few ports of each interface are compared, within 10 ps. The models come from the
+# router's timer and the block is timed in OpenROAD on the same parasitics, and the two
+# differ by up to 7 ps on the longest port paths (0.2% of a 4 ns path). The scan enable
+# and mode carry no input delay, so the block's report has nothing to compare there.
+VIEW_SAMPLE_PORTS = smp_i[0] smp_i[11] smp_q[6] smp_valid rec_ready rec_valid rec_data[0] rec_data[63] \
+    apb_psel apb_paddr[11] apb_pwdata[0] apb_prdata[31] apb_pready apb_pslverr \
+    scan_in[0] scan_in[7] scan_out[0] scan_out[7]
+LIBERTY_TOLERANCE = 0.010
+
+$(VIEWS_CHECK)/ports_%.txt: $(VIEWS)/sbt_top_%.lib scripts/port_timing.tcl
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "views-check-liberty: timing the routed block at the $* corner"
+	@env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_LIBERTY="$(call view_liberty,$*)" \
+	    SBT_DEF=$(RESULTS)/6_final.def SBT_SPEF=$(RESULTS)/6_final.spef SBT_SDC=$(VIEWS_WORK)/model.sdc \
+	    SBT_CORNER=$* SBT_PORTS='$(VIEW_SAMPLE_PORTS)' $(OPENROAD) scripts/port_timing.tcl > $@.log 2>&1 || \
+	    { tail -5 $@.log; exit 1; }
+	@grep "^port_timing:" $@.log > $@
+
+views-check-liberty:
+	@$(views_built)
+	@$(MAKE) --no-print-directory -s $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/ports_$(corner).txt)
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEWS_CHECK)/liberty_$$corner.log; \
+	    python3 scripts/check_liberty.py --liberty $(VIEWS)/sbt_top_$$corner.lib \
+	        --timing $(VIEWS_CHECK)/ports_$$corner.txt --sdc $(VIEWS_WORK)/model.sdc \
+	        --tolerance $(LIBERTY_TOLERANCE) > $$log 2>&1 || failed="$$failed $$corner"; \
+	    grep "^check_liberty: \(FAIL\|[a-z]* worst\|pass [a-z]* corner\)" $$log || tail -5 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check-liberty: FAIL at$$failed"; exit 1; fi; \
+	echo "views-check-liberty: pass at $(VIEW_CORNERS)"
+
+# Constraints in a session of the views and the kit alone
+# Each mode and corner is read twice with the kit's libraries, once from the views and
+# once from the project's constraints as sign-off reads them, and the two sessions'
+# constraints must agree.
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_CHECK)/sdc/handoff_%.log: $(VIEWS)/sbt_top.v scripts/sdc_session.tcl
+	@mkdir -p $(VIEWS_CHECK)/sdc
+	@echo "views-check-sdc: $(call view_mode,$*) mode at the $(call view_corner,$*) corner from the views"
+	@env SBT_LIBERTY="$(call kit_liberty,$(call view_corner,$*)) $(VIEWS)/sbt_top_$(call view_corner,$*).lib" \
+	    SBT_VIEWS=$(VIEWS) SBT_MODE=$(call view_mode,$*) SBT_CORNER=$(call view_corner,$*) \
+	    SBT_WRITE_SDC=$(@:.log=.sdc) $(STA) scripts/sdc_session.tcl > $@.new 2>&1 || \
+	    { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+
+$(VIEWS_CHECK)/sdc/project_%.log: $(VIEWS)/sbt_top.v flow/mean_arrival.tcl constraints/sbt.sdc
+	@mkdir -p $(VIEWS_CHECK)/sdc
+	@echo "views-check-sdc: $(call view_mode,$*) mode at the $(call view_corner,$*) corner from constraints/sbt.sdc"
+	@env SBT_LIBERTY="$(call kit_liberty,$(call view_corner,$*))" SBT_NETLIST=$(VIEWS)/sbt_top.v \
+	    SBT_SPEF=$(VIEWS)/sbt_top.spef SBT_SDC=constraints/sbt.sdc SBT_MODE=$(call view_mode,$*) \
+	    SBT_CORNER=$(call view_corner,$*) SBT_WRITE_SDC=$(@:.log=.sdc) $(STA) flow/mean_arrival.tcl > $@.new 2>&1 || \
+	    { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+
+VIEW_SESSIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+views-check-sdc:
+	@$(views_built)
+	@$(MAKE) --no-print-directory -s $(foreach session,$(VIEW_SESSIONS),$(VIEWS_CHECK)/sdc/handoff_$(session).log \
+	    $(VIEWS_CHECK)/sdc/project_$(session).log)
+	@python3 scripts/check_sdc.py --views $(VIEWS) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --sessions $(VIEWS_CHECK)/sdc --kit $(KIT_LIBS) > $(VIEWS_CHECK)/sdc.log 2>&1; status=$$?; \
+	    cat $(VIEWS_CHECK)/sdc.log; exit $$status
+
+# Each check must refuse a broken copy of its view
+VIEWS_BAD = $(VIEWS_CHECK)/bad
+
+views-check-bad:
+	@$(views_built)
+	@$(MAKE) --no-print-directory -s $(VIEWS_CHECK)/ports_slow.txt
+	@mkdir -p $(VIEWS_BAD)
+	@echo "views-check-bad: the LEF check must refuse tests/cases/lef_pin_wrong_edge.sed"
+	@sed -f tests/cases/lef_pin_wrong_edge.sed $(VIEWS)/sbt_top.lef > $(VIEWS_BAD)/sbt_top.lef
+	@if cmp -s $(VIEWS)/sbt_top.lef $(VIEWS_BAD)/sbt_top.lef; then \
+	    echo "views-check-bad: FAIL, the case left the abstract as it was"; exit 1; fi
+	@if $(call check_lef,$(VIEWS_BAD)/sbt_top.lef) > $(VIEWS_BAD)/lef.log 2>&1; then \
+	    echo "views-check-bad: FAIL, the LEF check passed a pin on the wrong edge"; exit 1; fi
+	@grep "check_lef: FAIL pins: smp_valid lies on the east edge" $(VIEWS_BAD)/lef.log || \
+	    { tail -5 $(VIEWS_BAD)/lef.log; echo "views-check-bad: FAIL, the LEF check failed for another reason"; exit 1; }
+	@echo "views-check-bad: the Liberty check must refuse tests/cases/liberty_setup_shift.sed"
+	@sed -f tests/cases/liberty_setup_shift.sed $(VIEWS)/sbt_top_slow.lib > $(VIEWS_BAD)/sbt_top_slow.lib
+	@if python3 scripts/check_liberty.py --liberty $(VIEWS_BAD)/sbt_top_slow.lib --timing $(VIEWS_CHECK)/ports_slow.txt \
+	        --sdc $(VIEWS_WORK)/model.sdc --tolerance $(LIBERTY_TOLERANCE) > $(VIEWS_BAD)/liberty.log 2>&1; then \
+	    echo "views-check-bad: FAIL, the Liberty check passed a shifted setup"; exit 1; fi
+	@grep "check_liberty: FAIL smp_i\[0\] setup clk rise" $(VIEWS_BAD)/liberty.log || \
+	    { tail -5 $(VIEWS_BAD)/liberty.log; echo "views-check-bad: FAIL, the Liberty check failed for another reason"; exit 1; }
+	@echo "views-check-bad: the SDC check must refuse tests/cases/sdc_no_reason.sed"
+	@mkdir -p $(VIEWS_BAD)/sdc
+	@cp $(foreach mode,$(VIEW_MODES),$(VIEWS)/sbt_top_$(mode).sdc) $(VIEWS_BAD)/sdc
+	@sed -i -f tests/cases/sdc_no_reason.sed $(VIEWS_BAD)/sdc/sbt_top_func.sdc
+	@if python3 scripts/check_sdc.py --views $(VIEWS_BAD)/sdc --modes $(VIEW_MODES) > $(VIEWS_BAD)/sdc.log 2>&1; then \
+	    echo "views-check-bad: FAIL, the SDC check passed exceptions without a reason"; exit 1; fi
+	@grep "check_sdc: FAIL sbt_top_func.sdc line [0-9]*: set_max_delay has no reason" $(VIEWS_BAD)/sdc.log || \
+	    { tail -5 $(VIEWS_BAD)/sdc.log; echo "views-check-bad: FAIL, the SDC check failed for another reason"; exit 1; }
+	@echo "views-check-bad: pass, each check refused its broken view"
 
 # Floorplan and scan check of the placed design
 check_floorplan = env SBT_CONFIG=flow/config.mk SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
