@@ -76,8 +76,173 @@ Layout sign-off), and the target has not yet been run end to end.
 Checking the views
 ------------------
 
-This section will give the comparison of the LEF, Liberty and constraint
-views.
+``make views-check`` compares each view in ``build/views`` with the routed block that
+it was written from, and prints a pass or FAIL line for the abstract, the timing models
+and the constraints. It reads the views and the routed layout as they stand and
+rebuilds neither, so run ``make views`` first. With four threads it took 8 minutes,
+most of it in 15 timing sessions. ``make views-check-bad`` runs each check on a copy of
+its view with one fault, and passes only if the check refuses the copy for that fault:
+``smp_valid`` moved from the west edge to the east edge of the abstract, the first setup
+value of ``smp_i[0]`` in the slow model set to 0, and the reason taken from the reset
+exceptions of the functional constraints.
+
+The figures below come from ``make views-check`` on the reference build of the current
+layout, where every check passed.
+
+Abstract
+~~~~~~~~
+
+The abstract is read in OpenROAD beside the routed DEF. Its outline must equal
+``DIE_AREA`` of the flow settings. Each signal pin must lie on the edge that the pin
+order gives it, on the layer that the floorplan puts on that edge, in the listed order
+and with the same shape as the routed block's pin. The supply pins must be the routed
+block's TopMetal1 straps, at the width, pitch and offset of the flow settings.
+
+============  =====  ============  ====================================  ======
+Item          Count  Layer         Position                              Result
+============  =====  ============  ====================================  ======
+Outline       1                    2,310.72 x 1,549.80 um, class BLOCK   pass
+West pins     27     Metal3        x = 0, south to north                 pass
+East pins     66     Metal3        x = 2,310.72 um, south to north       pass
+North pins    101    Metal2        y = 1,549.80 um, west to east         pass
+VDD straps    15     TopMetal1     x = 99.28 to 2,216.08 um              pass
+VSS straps    16     TopMetal1     x = 23.68 to 2,291.68 um              pass
+Obstructions  6      Metal1 to     over the whole block                  pass
+                     Metal5,
+                     TopMetal1
+============  =====  ============  ====================================  ======
+
+The straps are 2.2 um wide and alternate between VDD and VSS every 75.6 um. TopVia2 and
+TopMetal2 carry neither an obstruction nor a pin shape, so your supply grid can drop its
+vias on the straps wherever it crosses them.
+
+Timing models
+~~~~~~~~~~~~~
+
+The routed block is timed in OpenROAD at each corner from its DEF and SPEF, with the
+constraints that the models were written with. These are the flow's final constraints
+without the driving cells, with ``scan_en`` and ``scan_mode`` left free, so the models
+hold the paths of both modes. For a few ports of each interface, the check compares
+setup and hold at each input and the early and late clock-to-output at each output, for
+rising and falling data, with the model's tables at ideal slews and at the constraints'
+10 fF load. That makes 72 figures at each corner.
+
+=========  ================================================================
+Interface  Ports
+=========  ================================================================
+Samples    ``smp_i[0]``, ``smp_i[11]``, ``smp_q[6]``, ``smp_valid``
+Records    ``rec_ready``, ``rec_valid``, ``rec_data[0]``, ``rec_data[63]``
+APB        ``apb_psel``, ``apb_paddr[11]``, ``apb_pwdata[0]``, ``apb_prdata[31]``,
+           ``apb_pready``, ``apb_pslverr``
+Scan       ``scan_in[0]``, ``scan_in[7]``, ``scan_out[0]``, ``scan_out[7]``
+=========  ================================================================
+
+A figure passes within 10 ps. The models come from the router's own timer while the
+check times the block in OpenROAD on the same parasitics, and the two timers differ by a
+few ps on the long port paths. The tolerance is a fifth of the 0.05 ns hold
+uncertainty. The worst differences, model less block, were:
+
+======  ========  ========  ===============  ================  ======
+Corner  Setup,    Hold,     Clock-to-output  Clock-to-output   Result
+        ps        ps        late, ps         early, ps
+======  ========  ========  ===============  ================  ======
+slow    +7.1      +7.2      +1.3             -1.1              pass
+typ     +5.6      +3.3      +0.8             -0.9              pass
+fast    +3.8      +1.6      +0.5             -0.9              pass
+======  ========  ========  ===============  ================  ======
+
+The largest setup difference is at ``apb_paddr[11]`` and the largest hold difference at
+``apb_pwdata[0]``, at every corner.
+
+The setup and hold of the models include the block's on-chip variation derate of 5%,
+but their clock-to-output and clock tree arcs do not. The check therefore scales the
+model's clock-to-output by the derates of the constraints (0.95 early, 1.05 late), as
+your timer does when the same derate applies to the block's instance. Derate the block's
+instance like your own cells, and time it with propagated clocks. Without the derate the
+slow model gives ``rec_data[0]`` 2.239 ns after ``clk``, where the block's own late
+figure is 2.349 ns.
+
+``scan_en`` and ``scan_mode`` have no input delay in the block's constraints, and
+``rst_n`` and ``presetn`` have only a maximum delay, so the arcs of these four ports
+are not compared.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints come as one file for each mode, ``sbt_top_func.sdc`` and
+``sbt_top_shift.sdc``. ``make views`` writes them with ``flow/handoff_sdc.tcl`` from the
+project's constraints, which they follow in clocks, case analysis, drive, loads, budgets
+and exceptions, with the reason for each exception above it. The project's constraints
+count the port budgets from the mean clock arrival at the registers through sign-off's
+helper. The files give that arrival instead as a plain value for each corner, measured
+on the routed layout with the kit's libraries:
+
+=====  ========  ========  ========
+Clock  slow, ns  typ, ns   fast, ns
+=====  ========  ========  ========
+clk    1.706     1.100     0.753
+pclk   0.652     0.429     0.301
+=====  ========  ========  ========
+
+Set the Tcl variable ``sbt_corner`` to ``slow``, ``typ`` or ``fast`` before you read a
+file (``set sbt_corner slow``), or reading stops with an error.
+
+The check first reads each file as text. The header must name the script that wrote
+it, no line may read or name another file, and each of the 9 exceptions (case analysis,
+four maximum delays and four hold false paths) must have a reason above it. Then, for
+each mode and corner, sta reads the kit's cell and SRAM Liberty and the views' timing
+model, netlist, SPEF and constraints, and nothing else. That session must report no
+warning or error, and ``check_setup`` must find no unconstrained endpoint, unclocked
+register, clock on a clock, loop or faulty generated clock. Its check for inputs without
+an input delay is left out, because ``rst_n`` and ``presetn`` have a maximum delay
+instead. A second session reads ``constraints/sbt.sdc`` as sign-off does. The port
+delays of the two sessions must agree within 0.2 ps once the project's reference
+register is replaced by the mean arrival, and every other constraint must be the same.
+
+=====  ======  ========  ===========  ======================  ==================  ======
+Mode   Corner  Warnings  check_setup  ``scan_en``,            Constraints         Result
+                                      ``scan_mode``           compared
+=====  ======  ========  ===========  ======================  ==================  ======
+func   slow    none      clean        0, 0                    376 port delays,    pass
+                                                              299 others
+func   typ     none      clean        0, 0                    376, 299            pass
+func   fast    none      clean        0, 0                    376, 299            pass
+shift  slow    none      clean        1, 1                    376, 298            pass
+shift  typ     none      clean        1, 1                    376, 298            pass
+shift  fast    none      clean        1, 1                    376, 298            pass
+=====  ======  ========  ===========  ======================  ==================  ======
+
+The netlist in the views keeps the five antenna diodes that the flow's own netlist
+leaves out as physical cells. The SPEF loads their pins, so a session that reads the
+flow's netlist with the SPEF warns about them.
+
+Both sessions also report their worst slacks. In functional mode at the slow corner,
+the files gave a worst setup slack of +0.835 ns and a worst hold slack of +0.087 ns,
+against +0.732 and +0.087 ns with the project's constraints. Hold over all paths agreed
+at every mode and corner, but on the port paths the two differ by up to 0.23 ns. The
+table gives the files' worst slack less the project's, in ns:
+
+=====  ======  =========  ======  ======  ======  ======
+Mode   Corner  All paths  Input   Input   Output  Output
+               setup      setup   hold    setup   hold
+=====  ======  =========  ======  ======  ======  ======
+func   slow    +0.103     +0.191  +0.226  -0.191  -0.226
+func   typ     +0.143     +0.143  +0.133  -0.143  -0.132
+func   fast    +0.100     +0.100  +0.084  -0.100  -0.083
+shift  slow    +0.105     +0.105  +0.226  -0.191  -0.225
+shift  typ     +0.070     +0.070  +0.133  -0.143  -0.132
+shift  fast    +0.048     +0.048  +0.084  -0.100  -0.083
+=====  ======  =========  ======  ======  ======  ======
+
+The difference comes from where a budget counts from. Sign-off's helper names one
+register near the mean as the reference, and the timer takes that register's clock
+arrival with the 5% derate, late for setup and early for hold. The files count from the
+mean arrival itself, without a derate, so their inputs show more slack and their
+outputs less. The block's sign-off stays with the project's constraints.
+
+The GDS and the SPEF in the views are copies of the flow's final files, and the
+checks compare neither with the layout beyond reading the SPEF. The scan connections of
+the netlist are not traced here.
 
 Pins
 ----
