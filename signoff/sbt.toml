@@ -23,12 +23,21 @@ reason = "accesses are 32-bit, so the byte address bits 1:0 are ignored, and the
 figure = "ir_drop_pct"
 max = 2.0
 
-# Sustained history reads
-# The workload starts from an empty history, so the voter reads only one or two
-# entries a dump where a full history takes 256 for each channel. The reads it misses,
-# 768 of 68.9 pJ every 2,048 cycles of 8.70 ns, add 0.50 mW to each macro.
+# Power on full histories
+# The history run fills every channel's history, and the window between these marks
+# covers 16 dumps in which each channel writes one entry and reads 256 a dump, at
+# the full sample rate.
 [power]
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.50
+workload = "test=history"
+from_ns = "full_history_from_ns"
+to_ns = "full_history_to_ns"
+
+# Add the read energy that the activity misses
+# The macro's read energy (68.9 pJ) is tied to A_MEN and A_REN both high at A_CLK, and
+# power from toggle counts weighs that as if the two were independent, which gave each
+# macro 0.036 mW. A bank takes 128 reads every 2,048 cycles of 8.70 ns, 0.495 mW, so
+# the difference is added.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.46
 
 # Layout decks with the kit's extra rules, as in a whole run
 [decks]

@@ -2193,6 +2193,8 @@ module sbt_tb;
   localparam int OFFSET_DUMP = 1028;
   localparam int BACK_DUMP = 1044;
   localparam int HISTORY_END = 1064;
+  localparam int POWER_FROM = 1026;
+  localparam int POWER_TO = 1042;
 
   // Record of channel c for a dump within the last 1,024
   function automatic int decision_of(int c, int dump);
@@ -2232,6 +2234,10 @@ module sbt_tb;
       wait_dump(n);
       tune_votes();
       if (n % 128 == 0) note($sformatf("dump %0d, read latencies left%s", n, latency_list()));
+
+      // Mark a window of full histories for the power figure
+      if (n == POWER_FROM) $display("FIGURE full_history_from_ns %0d", longint'($realtime));
+      if (n == POWER_TO) $display("FIGURE full_history_to_ns %0d", longint'($realtime));
 
       // Both banks in use
       if (n == 520) begin
