@@ -42,8 +42,8 @@ all: synth-trial place groute check-floorplan
 # Continuous integration
 # Every target runs even after a failure, so that one run lists every miss.
 CI_TARGETS = kit synth floorplan place groute check-floorplan check-floorplan-bad withdrawn-test \
-    equivalence early signoff-quick test history-latency history-latency-bad xprop-reset \
-    xprop-reset-bad em-check-bad supply-check
+    equivalence early signoff-quick test history-latency history-latency-bad history-figure-bad \
+    xprop-reset xprop-reset-bad em-check-bad supply-check
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -513,8 +513,9 @@ supply-check:
 # Whole sign-off from a clean build
 # Every check runs even after a failure, so that one run lists every miss. Only a
 # SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
-SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan
-SIGNOFF_ARGS =
+SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan \
+    withdrawn-test views-check
+SIGNOFF_ARGS = -j 12
 
 signoff signoff-record:
 	@echo "$@: cleaning $(BUILD) and building from synthesis to the views"
