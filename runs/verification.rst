@@ -129,3 +129,23 @@ two facts that the specification states in its Voter section: only the
 entries that take part are read, and the read path holds the last entry read
 between reads. If the RTL broke either, the specified latency would still be
 measured correctly, but a wrong one could be left undecided rather than named.
+
+Random start in the simulator
+-----------------------------
+
+The simulator's two-state mode from a random start (``--two-state=random:3``
+on ``sbt_top``) fails ``workload`` and ``history`` on channel 2's first record
+(prompt 6005 against the model's 6019), and ``random:1`` fails the same way
+(6020), while ``random:2`` passes. The registers of the second mixer and of
+the channels have asynchronous resets, and their clock gates are closed
+during a core reset. When the internal core reset starts low, it has no
+falling edge in a two-state run, so those registers keep their random start
+values until their clock first runs, and the mixer then sends a product that
+no sample made. Giving every register of the mixer a reset changed nothing,
+which points at the missing edge rather than at a register without reset. In
+silicon the clear is level-sensitive and acts while the reset is low, so this
+is a weakness of event-driven simulation of the reset, not of the design.
+Verilator's RTL bench from six random starts (``+verilator+rand+reset+2``)
+and sign-off's gate simulation from three random starts and all ones pass.
+Opening the clock gates during a core reset would remove the dependence on
+the edge, and is listed here as a change to consider at the next RTL release.
