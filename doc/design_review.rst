@@ -67,3 +67,27 @@ S4    After ``presetn`` alone the mirror reads 0 while the      High      The mi
       core runs on, so a read-modify-write of ``CTRL`` stops              the first status snapshot after the APB reset, and core
       the other channels.                                                 register accesses wait until then.
 ====  ========================================================  ========  ========================================================  =============================================
+
+Closure review
+--------------
+
+A reading of the frozen design and its records before the closure found these
+cases open.
+
+====  ========================================================  ========  ========================================================  =============================================
+ID    Failing case                                              Severity  Fix                                                       Covered by
+====  ========================================================  ========  ========================================================  =============================================
+C1    No run passed dump 520, so fill-count saturation, the     High      The history run goes to dump 1,063 and sets and clears    ``test=history``
+      vote over 256 entries and the write pointer wrapping                one channel's decision with a half-cycle offset once
+      under live reads never ran.                                         every history is full.
+C2    The read latency came from a unit bench, not from the     Medium    The top-level bench infers the latency from the records'  ``test=workload``, ``test=history``,
+      run that matches the model.                                         decisions and fails above 4 cycles.                       ``make history-figure-bad``
+C3    At 3 channels the second mixer held 24 phase registers    Low       The mixer builds phase registers only for the slots that  Synthesis (runs/rtl_freeze.rst) and
+      at constants.                                                       carry an arm.                                             equivalence
+C4    Ports were driven by sg13g2_buf_4 and loaded with 10      Medium    Drive and load derived from the neighbours' wires and     Sign-off ``sdc`` and ``electrical``
+      fF, kinder than 400 um to 1,000 um of wire.                         cells (77 fF east, 173 fF north).
+C5    Power rested on an empty history with the reads added     Medium    Power is counted over 16 dumps of full histories, with    Sign-off ``power`` and ``ir``
+      by hand, and power from toggle counts weighs the                    the read energy that the count misses added to each       (runs/closure.rst)
+      macro's read energy as if its enable and read pins                  macro.
+      were independent.
+====  ========================================================  ========  ========================================================  =============================================
