@@ -65,7 +65,7 @@ export SBT_PIN_CHANNEL = 80
 export SBT_GCELL = 7.2
 export SBT_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(SBT_MACRO_HALO) $(SBT_MACRO_HALO)
-export SBT_GAP_MOUTH = 20
+export SBT_GAP_MOUTH = 30
 
 # Power grid
 # The TopMetal1 straps alternate VDD and VSS every 75.6 um. Each crossing with a Metal1

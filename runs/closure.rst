@@ -81,6 +81,40 @@ run therefore records its figures (``make signoff-record``). Gate simulation
 passed all 24 runs of the bench on both netlists from every start, with the
 history run now 1,063 dumps long, and took 17 minutes on 6 cores.
 
+Column gap mouth
+----------------
+
+CI failed on the global route judge of the placed design, which had passed on
+the layouts before the port loads changed::
+
+    groute_judge: north column gap (1296.0 1069.7) to (1360.8 1538.5) um, 1 overflowing gcell edges
+    groute_judge: FAIL, 1 overflowing gcell edges in the pin channels and column gaps
+
+The edge lies at the foot of the north column gap, where the read data,
+select and address wires of the four north banks leave the gap for the mux
+register in the middle band (capacity 19, usage 20, on ``u_voter.read_row[1]``
+and the bank selects). Below the gap a cell-free mouth of 20 um let them fan
+out, and the new placement put cells close enough under it to crowd that fan-out
+by one track. More capacity in the gap itself did not help: Metal2 derated by
+0.45 or 0.48 instead of 0.50 and Metal4 by 0.10 instead of 0.15 left one or
+two edges over, and a gap one gcell wider left one and cost 0.7 ns of placed
+setup slack. A mouth of 30 um (``SBT_GAP_MOUTH``), which also moves the mux
+register 10 um lower, cleared the gap and both pin channels.
+
+==========================  ==============  ===========  ============
+Placement                   Gap and         Whole core   Placed WNS,
+                            channels                     ns
+==========================  ==============  ===========  ============
+Mouth 20 um                 1               2            +0.316
+Mouth 20 um, gap 72 um      1               5            -0.743
+Mouth 30 um (adopted)       0               3            +0.616
+==========================  ==============  ===========  ============
+
+The three edges left outside the channels lie at the west pin column and
+have free tracks. The first closure run, at the commit before this change,
+is kept below as a dry run, and the closure run was repeated on the new
+placement.
+
 ECO
 ---
 
