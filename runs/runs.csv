@@ -27,3 +27,9 @@ ls2,ir,,,,,,,,"VDD 0.173% (2.08 mV) VSS 0.099% (1.19 mV), goal 2%; whole straps 
 ls2,em,,,,,,,,"worst 0.144 of the limit, VDD Metal1; vias 0.030"
 ls3,signoff,0.778,,0.086,,0,990697,,"whole run, 28 pass, structure fails on 3 unread APB inputs, record has no row"
 ls4,signoff,0.778,,0.086,,0,990697,,"unread APB inputs allowed with their reason, recorded, SIGNOFF PASS with 29 checks"
+c1,final,0.948,0.000,0.074,,0,,,"derived port loads and mixer slots, sign-off electrical fails on the bare port apb_paddr[2]"
+c2,final,0.932,0.000,0.070,,0,991236,54.1,"port buffers dont-touch in the repair after the tree, electrical passes"
+c2,power,,,,,,,,"60.01 mW counted over 16 dumps of full histories, macros 0.036 mW each; VDD 0.206% VSS 0.156%"
+cl1,signoff,0.932,,0.070,,0,991236,54.1,"closure dry run at 8695bd7, SIGNOFF PASS with 29 checks, 62.77 mW with 0.46 mW a macro added; CI judge fails on one edge at the gap foot"
+m30,place,0.616,0.000,-0.605,0,,,,"cell-free mouth under the column gap 30 um, judge passes with 3 edges over outside the channels"
+cl2,signoff,0.721,,0.091,,0,990084,54.1,"closure run at b6230ec in a second checkout, SIGNOFF PASS, 61.79 mW, VDD 0.160% VSS 0.109%, lock not compared there"
