@@ -337,7 +337,7 @@ views-check-lef:
 # Timing models against the block's own port timing
 # A few ports of each interface are compared, within 10 ps. The models come from the
 # router's timer and the block is timed in OpenROAD on the same parasitics, and the two
-# differ by up to 7 ps on the longest port paths (0.2% of a 4 ns path). The scan enable
+# differ by up to 8 ps on the port paths (0.2% of a 4 ns path). The scan enable
 # and mode carry no input delay, so the block's report has nothing to compare there.
 VIEW_SAMPLE_PORTS = smp_i[0] smp_i[11] smp_q[6] smp_valid rec_ready rec_valid rec_data[0] rec_data[63] \
     apb_psel apb_paddr[11] apb_pwdata[0] apb_prdata[31] apb_pready apb_pslverr \

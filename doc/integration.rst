@@ -9,12 +9,9 @@ Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
 the chip. This guide gives what you need to place the block, feed it, clock
 it, test it and time it.
 
-The figures in this guide come from the reference build of the current
-layout, a complete build from synthesis to the views, unless a run record is
-named beside them. The layout will be rebuilt with the port loads given in
-section Port drive and load, and the figures of that closure run will then
-replace those of the reference build. Each figure of the reference build
-therefore stands in a table with the run that made it.
+The figures in this guide come from the closure run, which built the current
+layout from an empty build folder and signed it off (run record Closure run),
+unless another run record is named beside them.
 
 Views
 -----
@@ -69,9 +66,9 @@ build somewhere other than ``build/``.
 
 ``make signoff`` first empties the build folder, so it rebuilds every view
 from a clean checkout. It then runs the whole sign-off and the project's own
-checks, and passes only on ``SIGNOFF PASS`` with every own check passing. Note
-that the reference layout was built and signed off in steps (run record
-Layout sign-off), and the target has not yet been run end to end.
+checks, and passes only on ``SIGNOFF PASS`` with every own check passing. The
+closure run went through it end to end as ``make signoff-record``, which also
+records sign-off's figures, and passed in about an hour.
 
 Checking the views
 ------------------
@@ -79,15 +76,15 @@ Checking the views
 ``make views-check`` compares each view in ``build/views`` with the routed block that
 it was written from, and prints a pass or FAIL line for the abstract, the timing models
 and the constraints. It reads the views and the routed layout as they stand and
-rebuilds neither, so run ``make views`` first. With four threads it took 8 minutes,
+rebuilds neither, so run ``make views`` first. In the closure run it took 7 minutes,
 most of it in 15 timing sessions. ``make views-check-bad`` runs each check on a copy of
 its view with one fault, and passes only if the check refuses the copy for that fault:
 ``smp_valid`` moved from the west edge to the east edge of the abstract, the first setup
 value of ``smp_i[0]`` in the slow model set to 0, and the reason taken from the reset
 exceptions of the functional constraints.
 
-The figures below come from ``make views-check`` on the reference build of the current
-layout, where every check passed.
+The figures below come from the closure run's ``make views-check``, where every check
+passed.
 
 Abstract
 ~~~~~~~~
@@ -146,9 +143,9 @@ uncertainty. The worst differences, model less block, were:
 Corner  Setup,    Hold,     Clock-to-output  Clock-to-output   Result
         ps        ps        late, ps         early, ps
 ======  ========  ========  ===============  ================  ======
-slow    +7.1      +7.2      +1.3             -1.1              pass
-typ     +5.6      +3.3      +0.8             -0.9              pass
-fast    +3.8      +1.6      +0.5             -0.9              pass
+slow    +3.0      +8.1      +3.6             -1.5              pass
+typ     +2.7      +3.9      +3.0             -1.2              pass
+fast    +1.8      +1.7      +1.0             -0.8              pass
 ======  ========  ========  ===============  ================  ======
 
 The largest setup difference is at ``apb_paddr[11]`` and the largest hold difference at
@@ -159,8 +156,8 @@ but their clock-to-output and clock tree arcs do not. The check therefore scales
 model's clock-to-output by the derates of the constraints (0.95 early, 1.05 late), as
 your timer does when the same derate applies to the block's instance. Derate the block's
 instance like your own cells, and time it with propagated clocks. Without the derate the
-slow model gives ``rec_data[0]`` 2.239 ns after ``clk``, where the block's own late
-figure is 2.349 ns.
+slow model gives ``rec_data[0]`` 2.806 ns after the rising ``clk``, where the block's own
+late figure is 2.943 ns.
 
 ``scan_en`` and ``scan_mode`` have no input delay in the block's constraints, and
 ``rst_n`` and ``presetn`` have only a maximum delay, so the arcs of these four ports
@@ -180,8 +177,8 @@ on the routed layout with the kit's libraries:
 =====  ========  ========  ========
 Clock  slow, ns  typ, ns   fast, ns
 =====  ========  ========  ========
-clk    1.706     1.100     0.753
-pclk   0.652     0.429     0.301
+clk    2.087     1.343     0.900
+pclk   0.909     0.611     0.441
 =====  ========  ========  ========
 
 Set the Tcl variable ``sbt_corner`` to ``slow``, ``typ`` or ``fast`` before you read a
@@ -212,26 +209,27 @@ shift  typ     none      clean        1, 1                    376, 298          
 shift  fast    none      clean        1, 1                    376, 298            pass
 =====  ======  ========  ===========  ======================  ==================  ======
 
-The netlist in the views keeps the five antenna diodes that the flow's own netlist
+The netlist in the views keeps the seven antenna diodes that the flow's own netlist
 leaves out as physical cells. The SPEF loads their pins, so a session that reads the
 flow's netlist with the SPEF warns about them.
 
 Both sessions also report their worst slacks. In functional mode at the slow corner,
-the files gave a worst setup slack of +0.835 ns and a worst hold slack of +0.087 ns,
-against +0.732 and +0.087 ns with the project's constraints. Hold over all paths agreed
-at every mode and corner, but on the port paths the two differ by up to 0.23 ns. The
-table gives the files' worst slack less the project's, in ns:
+the files gave a worst setup slack of +0.490 ns and a worst hold slack of +0.129 ns,
+the same as with the project's constraints, because both worst paths lie inside the
+block. Hold over all paths agreed at every mode and corner, but on the port paths the
+two differ by up to 0.21 ns. The table gives the files' worst slack less the
+project's, in ns:
 
 =====  ======  =========  ======  ======  ======  ======
 Mode   Corner  All paths  Input   Input   Output  Output
                setup      setup   hold    setup   hold
 =====  ======  =========  ======  ======  ======  ======
-func   slow    +0.103     +0.191  +0.226  -0.191  -0.226
-func   typ     +0.143     +0.143  +0.133  -0.143  -0.132
-func   fast    +0.100     +0.100  +0.084  -0.100  -0.083
-shift  slow    +0.105     +0.105  +0.226  -0.191  -0.225
-shift  typ     +0.070     +0.070  +0.133  -0.143  -0.132
-shift  fast    +0.048     +0.048  +0.084  -0.100  -0.083
+func   slow    0.000      +0.149  +0.207  -0.149  -0.207
+func   typ     +0.179     +0.179  +0.141  -0.179  -0.141
+func   fast    +0.089     +0.089  +0.103  -0.089  -0.103
+shift  slow    +0.122     +0.122  +0.207  -0.149  -0.206
+shift  typ     +0.082     +0.082  +0.141  -0.179  -0.141
+shift  fast    +0.060     +0.060  +0.103  -0.089  -0.103
 =====  ======  =========  ======  ======  ======  ======
 
 The difference comes from where a budget counts from. Sign-off's helper names one
@@ -261,7 +259,7 @@ East   66     Metal3    6.72       ``rec_data``, ``rec_valid``, ``rec_ready``,
                                    centred on y = 774.90 um
 North  101    Metal2    4.32       ``pclk``, ``presetn``, APB, ``scan_en``,
                                    ``scan_mode``, ``scan_in``, ``scan_out``, from
-                                   x = 30.08 um
+                                   x = 30.24 um
 =====  =====  ========  =========  ===============================================
 
 The functions of the ports are given in the interface description (section
@@ -310,17 +308,19 @@ at another height, change ``CHIP_STRAP_OFFSET`` and rerun ``make supply``. The
 height matters little, because nearly all of the block's drop lies in its
 rails and via stacks:
 
-========================================  ==========  ==========  ================
-Feeding                                   VDD drop    VSS drop    Run
-========================================  ==========  ==========  ================
-TopMetal2 crossings as above              0.173%      0.099%      Layout sign-off
-Crossings a quarter pitch higher          0.167%      0.096%      Layout sign-off
-Whole TopMetal1 straps                    0.163%      0.091%      Layout sign-off
-========================================  ==========  ==========  ================
+================================  ========  ==========  ==========  ================
+Feeding                           Power     VDD drop    VSS drop    Run
+================================  ========  ==========  ==========  ================
+TopMetal2 crossings as above      61.8 mW   0.160%      0.109%      closure run
+TopMetal2 crossings as above      55.8 mW   0.173%      0.099%      Layout sign-off
+Crossings a quarter pitch higher  55.8 mW   0.167%      0.096%      Layout sign-off
+Whole TopMetal1 straps            55.8 mW   0.163%      0.091%      Layout sign-off
+================================  ========  ==========  ==========  ================
 
-At the workload's 55.8 mW (typical corner, 1.20 V), a feed point carries
-0.31 mA on average and the busiest TopMetal1 segment 0.37 mA, against 10 mA
-for one TopVia2 cut and 33 mA for the strap (run record Layout sign-off).
+The feedings were compared on the earlier workload of run record Layout
+sign-off. At the closure run's 61.8 mW (typical corner, 1.20 V), a VDD feed
+point carries 0.34 mA on average and the busiest TopMetal1 segment 0.43 mA,
+against 10 mA for one TopVia2 cut and 33 mA for the strap.
 
 Static drop
 ~~~~~~~~~~~
@@ -332,33 +332,33 @@ chip's grid and the drop inside the block add, so the 3% is shared out:
 =======================================  =====  =====  ======================  ================
 Level                                    Share  mV     Result                  Run
 =======================================  =====  =====  ======================  ================
-Block, TopMetal2 crossings to the cells  2%     24     VDD 0.173% (2.08 mV),   Layout sign-off
-                                                       VSS 0.099% (1.19 mV)
+Block, TopMetal2 crossings to the cells  2%     24     VDD 0.160% (1.92 mV),   closure run
+                                                       VSS 0.109% (1.31 mV)
 Chip, bumps, TopMetal2 and TopVia2       1%     12     yours to sign off
 =======================================  =====  =====  ======================  ================
 
 The block takes the larger share because its current passes through the
 0.44 um Metal1 rails and the via stacks, and because its figure rests on a
-short workload. Its power figure is the testbench's workload, six dumps on
-three channels from an empty history, with the history reads that a full
-history adds (2.97 mW over the six macros) counted on the macros (run record
-Layout sign-off). The voter logic that runs with those reads is not added,
-which the twelve-fold margin under the block's share covers.
+short workload. Its power figure of 61.8 mW comes from the testbench's
+history run on the final netlist, counted over the 285 us between dumps
+1,026 and 1,042, when every channel's history is full. The power is counted
+from toggles, which miss most of the macros' read energy, so 0.46 mW is added
+to each macro, 2.8 mW of the total (run record Closure run).
 
 The chip's part is thick metal. Each of the ten VDD TopMetal2 straps over the
-block carries a tenth of the 46.5 mA, drawn evenly over about 2,290 um at
+block carries a tenth of the 51.5 mA, drawn evenly over about 2,290 um at
 1.45 mOhm/um (10 um of 14.5 mOhm/sq). Fed from bumps at both ends of the
-block, a strap drops I R L / 8 = 1.9 mV (0.16%) at its middle, and fed from
-one end only, I R L / 2 = 7.7 mV (0.64%). Both leave room for the bumps and
+block, a strap drops I R L / 8 = 2.1 mV (0.18%) at its middle, and fed from
+one end only, I R L / 2 = 8.5 mV (0.71%). Both leave room for the bumps and
 TopVia2 within the chip's 1%.
 
 Fill and density
 ----------------
 
-The block holds filler cells only, with no metal fill. Its layout passed the
-kit's main and extra DRC rules without the density rules (run record Layout
-sign-off), so you must run the kit's metal fill and density check over the
-block at chip level.
+The block holds filler cells only, with no metal fill. In the closure run its
+layout passed the kit's main and extra DRC rules without the density rules,
+so you must run the kit's metal fill and density check over the block at chip
+level.
 
 Clocks
 ------
@@ -371,19 +371,18 @@ delays from the pin to every register and macro clock pin:
 ========  =======  ==============  =========  =========  ======  ===============
 Clock     Corner   Insertion, ns   Mean, ns   Skew, ns   Sinks   Run
 ========  =======  ==============  =========  =========  ======  ===============
-``clk``   slow     1.660 to 1.938  1.794      0.277      7,170   reference build
-``clk``   typical  1.057 to 1.238  1.148      0.181      7,170   reference build
-``clk``   fast     0.722 to 0.848  0.779      0.126      7,170   reference build
-``pclk``  slow     0.677 to 0.707  0.689      0.030      651     reference build
-``pclk``  typical  0.441 to 0.458  0.448      0.017      651     reference build
-``pclk``  fast     0.306 to 0.317  0.311      0.011      651     reference build
+``clk``   slow     2.071 to 2.363  2.198      0.291      7,146   closure run
+``clk``   typical  1.328 to 1.510  1.408      0.182      7,146   closure run
+``clk``   fast     0.893 to 1.011  0.937      0.118      7,146   closure run
+``pclk``  slow     0.952 to 0.989  0.960      0.036      651     closure run
+``pclk``  typical  0.635 to 0.650  0.640      0.015      651     closure run
+``pclk``  fast     0.448 to 0.466  0.458      0.019      651     closure run
 ========  =======  ==============  =========  =========  ======  ===============
 
 These are late rising arrivals with the 5% late derate, on the flow's
 extracted parasitics, with each clock input driven by an sg13g2_buf_4. Clock
 gates are counted as part of the tree. Sign-off extracts the layout again and
-read a mean ``clk`` arrival of 1.817 ns at the slow corner (run record Routed
-layout).
+read a mean ``clk`` arrival of 2.221 ns at the slow corner.
 
 The port budgets count from the mean arrival at the block's registers. If you
 balance a neighbour's tree to another insertion delay, such as the 2.7 ns
@@ -394,8 +393,8 @@ time the chip against the models rather than against the bound:
 ==================================  =============  ===============
 Arc in the slow model               Delay, ns      Run
 ==================================  =============  ===============
-``clk`` to ``rec_valid``, 9.5 fF    2.26           reference build
-``clk`` to ``rec_valid``, 77 fF     2.55           reference build
+``clk`` to ``rec_valid``, 13.4 fF   2.60           closure run
+``clk`` to ``rec_valid``, 77 fF     2.88           closure run
 ==================================  =============  ===============
 
 The first row is the model's lightest load. The second is interpolated in its
@@ -422,20 +421,21 @@ Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``:
 =======  ========  =====  ===============
 Chain    Clock     Flops  Run
 =======  ========  =====  ===============
-0        ``clk``   1,024  reference build
-1        ``clk``   1,023  reference build
-2        ``clk``   1,024  reference build
-3        ``clk``   1,023  reference build
-4        ``clk``   1,024  reference build
-5        ``clk``   1,023  reference build
-6        ``clk``   1,023  reference build
-7        ``pclk``  651    reference build
+0        ``clk``   1,020  closure run
+1        ``clk``   1,020  closure run
+2        ``clk``   1,020  closure run
+3        ``clk``   1,020  closure run
+4        ``clk``   1,020  closure run
+5        ``clk``   1,020  closure run
+6        ``clk``   1,020  closure run
+7        ``pclk``  651    closure run
 =======  ========  =====  ===============
 
-The chains were traced from ``scan_in`` through the final netlist. In shift
-mode the tester is given 10 ns on each side of the 40 ns period at the scan
-ports. The chains are stitched by location after the first global placement,
-so a rebuild can change their order and lengths.
+The chains were traced from ``scan_in`` through the final netlist, and a
+pattern was shifted through each of them in simulation. In shift mode the
+tester is given 10 ns on each side of the 40 ns period at the scan ports. The
+chains are stitched by location after the first global placement, so a
+rebuild can change their order and lengths.
 
 Port drive and load
 -------------------
@@ -478,10 +478,11 @@ North  1,000 x 0.1691      169 + 3.5 = 173        169          sg13g2_buf_2
 An output's load is its wire and the receiving cell. An input's load is the
 wire alone, which the neighbour's driver sees on top of the block's own pin
 capacitance. The drivers are the flow's port buffer, sg13g2_buf_1, which also
-drives every output of this block on the reference layout. On the north edge
-the wire and the block's pin come to more than the 0.3 pF that an
-sg13g2_buf_1 may drive (0.307 pF at ``scan_in[0]`` on the reference layout),
-so the next size up, sg13g2_buf_2, is taken there. The clocks are driven by
+drives 78 of the block's 107 outputs on the closure layout. The other 29 are
+APB outputs, driven by an sg13g2_buf_2. On the north edge the wire and the
+block's pin come to as much as 0.257 pF (``apb_psel`` on the closure layout),
+which leaves little room under the 0.3 pF that an sg13g2_buf_1 may drive, so
+the next size up, sg13g2_buf_2, is taken there. The clocks are driven by
 an sg13g2_buf_4 and carry no wire load, because the chip's tree times its own
 wire up to the pins.
 
@@ -510,7 +511,7 @@ Ports               Clock       Input delay, ns    Output delay, ns
 ``scan_in[7]`` and ``scan_out[7]`` belong to ``pclk`` and the other scan bits
 to ``clk``. ``rst_n`` and ``presetn`` are asynchronous, and each is bounded
 instead to one period of its own clock. With the drive and load above, the
-ports of the reference layout have this slack in functional mode, with the
+ports of the closure layout have this slack in functional mode, with the
 worst slew at a pin and the largest load on the cell that drives a port's
 net:
 
@@ -518,24 +519,25 @@ net:
 Ports                Setup,     Hold,     Slew,     Load, pF    Run
                      slow, ns   fast, ns  slow, ns
 ===================  =========  ========  ========  ==========  ===============
-``smp_*``            3.043      0.227     0.536     0.105       reference build
-``rec_ready``        1.005      0.353     0.425     0.083       reference build
-``rec_valid``,       3.883      0.261     0.492     0.095       reference build
+``smp_*``            2.507      0.148     0.672     0.132       closure run
+``rec_ready``        1.336      0.378     0.403     0.078       closure run
+``rec_valid``,       3.841      0.255     0.554     0.108       closure run
 ``rec_data``
-``apb_*`` inputs     4.400      0.345     0.669     0.261       reference build
-``apb_*`` outputs    8.035      0.455     1.113     0.218       reference build
-``scan_in``          2.374      0.342     0.786     0.307       reference build
-``scan_out``         2.126      0.439     0.897     0.176       reference build
-``rst_n``            6.690                0.460     0.090       reference build
-``presetn``          18.517               0.453     0.176       reference build
+``apb_*`` inputs     2.826      0.453     0.660     0.257       closure run
+``apb_*`` outputs    7.262      0.366     1.001     0.331       closure run
+``scan_in``          2.004      0.335     0.454     0.176       closure run
+``scan_out``         2.241      0.472     0.898     0.176       closure run
+``rst_n``            6.892                0.395     0.076       closure run
+``presetn``          18.209               0.460     0.178       closure run
 ===================  =========  ========  ========  ==========  ===============
 
 Every slew is within the kit's 2.5 ns limit and every load within the
 driving cell's own limit, and no port has a slew, capacitance or fanout
 violation at any corner. These figures come from the flow's extraction.
-Sign-off extracts the layout again, and with the earlier port loads it read a
-worst setup slack of 0.778 ns where the flow's final report read 1.11 ns (run
-record Layout sign-off), so expect the port slack to come out lower there.
+Sign-off extracts the layout again. It read a worst setup slack of 0.721 ns
+where the flow's final report read 0.82 ns, and a worst output setup slack of
+2.122 ns at ``scan_out[5]`` against the 2.241 ns above, so expect the port
+slack to come out lower there.
 
 History banks and the channel count
 -----------------------------------
