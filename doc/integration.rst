@@ -122,7 +122,7 @@ without the driving cells, with ``scan_en`` and ``scan_mode`` left free, so the 
 hold the paths of both modes. For a few ports of each interface, the check compares
 setup and hold at each input and the early and late clock-to-output at each output, for
 rising and falling data, with the model's tables at ideal slews and at the constraints'
-10 fF load. That makes 72 figures at each corner.
+loads (77 fF east, 173 fF north). That makes 72 figures at each corner.
 
 =========  ================================================================
 Interface  Ports
