@@ -115,6 +115,85 @@ have free tracks. The first closure run, at the commit before this change,
 is kept below as a dry run, and the closure run was repeated on the new
 placement.
 
+Dry run
+-------
+
+``make signoff-record`` at commit 8695bd7, the commit before the mouth change,
+ran from an empty build folder in 64 minutes and ended::
+
+    SIGNOFF PASS sbt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with every own check passing (setup +0.932 ns, hold +0.070 ns, 62.77 mW). CI
+failed on the same commit, at the global route judge above, so this run is
+kept as a dry run and its figures were not recorded.
+
+Closure run at b6230ec
+----------------------
+
+``make signoff-record`` at commit b6230ec ran from an empty build folder in a
+second checkout of the repository and took 61 minutes on 15 cores. It ended::
+
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed, 2630 s
+    PASS  lvs          10 of 10 items passed, 926 s
+    PASS  power        4 of 4 items passed, 2275 s
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed    29 of 30 caught, control 18 of 20
+    PASS  gatesim      24 of 24 items passed
+    figures: ... power_mw=61.788 period_ns=8.7 setup_slack_ns=0.72065 hold_slack_ns=0.09052 ...
+    SIGNOFF PASS sbt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    signoff-record: pass, sign-off and every own check
+
+The second checkout had no locked limits beside it, so its lock check was not
+applicable. Its figures are the ones in ``runs/signoff.csv``.
+
+================================  ==============  ==============
+Figure                            Dry run         Closure run
+                                  (8695bd7)       (b6230ec)
+================================  ==============  ==============
+Setup, slow corner, ns            +0.932          +0.721
+Hold, fast corner, ns             +0.070          +0.091
+Clock insertion, slow, ns         1.882 to 2.225  2.071 to 2.363
+Clock skew, slow, ns              0.343           0.291
+Power, mW                         62.77           61.79
+Static drop VDD / VSS             0.206 / 0.156%  0.160 / 0.109%
+Current density, of the limit     0.204           0.193
+Cell area, um2                    991,236         990,084
+Wire length, m                    3.656           3.644
+DRC markers, router violations    0, 0            0, 0
+================================  ==============  ==============
+
+The worst setup path runs from channel 2's upper-arm integrator to the record
+queue's slot register. The own checks of the closure run: scan shift through
+all eight chains (7 x 1,020 flops on ``clk``, 651 on ``pclk``, no wrong bit),
+the four-state reset run, the clock tree at three corners (insertion 2.071 to
+2.363 ns at slow, 1.328 to 1.510 ns at typical and 0.893 to 1.011 ns at fast),
+the bank read registers 0.130 to 0.198 ns after their macro's ``A_CLK`` at
+slow, current density (worst 0.193 of the limit, a VDD Metal1 rail), the
+floorplan and scan check, the history read latency, the withdrawn-macro
+build, and the view checks (abstract, timing models within 10 ps at three
+corners, constraints in a session of the views alone).
+
+Release run
+-----------
+
+A rebuild of commit b6230ec from an empty build folder in the project's own
+checkout gave a DEF and a netlist identical to the closure run's, byte for
+byte. ``signoff run signoff/sbt.toml --release`` on it compared the locked
+limits and the recorded figures and took 40 minutes on 12 cores::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 938 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the kit's extra DRC rules are left out on a block of over 10,000
+cells, and the closure run had passed them on the same layout. The first
+attempt ran the release bars through ``make signoff-record``, which sign-off
+refused, because a release compares with the record and cannot write it::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
 ECO
 ---
 

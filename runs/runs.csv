@@ -33,3 +33,4 @@ c2,power,,,,,,,,"60.01 mW counted over 16 dumps of full histories, macros 0.036 
 cl1,signoff,0.932,,0.070,,0,991236,54.1,"closure dry run at 8695bd7, SIGNOFF PASS with 29 checks, 62.77 mW with 0.46 mW a macro added; CI judge fails on one edge at the gap foot"
 m30,place,0.616,0.000,-0.605,0,,,,"cell-free mouth under the column gap 30 um, judge passes with 3 edges over outside the channels"
 cl2,signoff,0.721,,0.091,,0,990084,54.1,"closure run at b6230ec in a second checkout, SIGNOFF PASS, 61.79 mW, VDD 0.160% VSS 0.109%, lock not compared there"
+rel,signoff,0.721,,0.091,,0,990084,54.1,"release run at b6230ec in the project checkout, --release, lock and record compared, SIGNOFF PASS with 30 checks, main DRC rules only"
