@@ -89,7 +89,7 @@ latency, where the top-level bench sees only records that differ.
 Run                                    Result
 =====================================  ===================================================
 ``make bench`` (Verilator, RTL)        12 of 12 pass in 20.4 s together, ``history`` 17.3 s
-``make bench-poppy``                   12 of 12 pass in 9.0 s together, ``history`` 4.5 s
+Four-state simulator, RTL              12 of 12 pass in 9.0 s together, ``history`` 4.5 s
 ``history``                            channel 1 decision set at dump 1,036, cleared at
                                        dump 1,052, ``FILL`` 1,024 on every channel
 ``workload``, ``history``              ``FIGURE history_read_cycles 4``, decided at dump 5
