@@ -38,17 +38,17 @@ Because the builder met insertion and skew with 0.7 ns and 0.3 ns to spare, no
 hand-built trunk was laid. The alignment buffers are the only designed part
 of the tree (two each on banks 0, 1, 4 and 5, one each on banks 2 and 3).
 
-===========================  ============  =========  ==============  ======
-Run                          Insertion,    Skew, ns   Read registers  Check
+===========================  ============  =========  ================  ======
+Run                          Insertion,    Skew, ns   Read registers    Check
                              ns                       after A_CLK, ns
-===========================  ============  =========  ==============  ======
-Builder, flow settings       1.914-2.749   0.835      +0.09 to +0.81  fail
-Buffer distance 300 um       1.186-1.941   0.755      +0.09 to +0.72  fail
-And skew bound 0.45 ns       1.420-1.847   0.427      +0.04 to +0.42  fail
-And alignment buffers        1.623-1.923   0.300      +0.15 to +0.21  pass
-Final placement, after tree  1.739-2.000   0.261      +0.12 to +0.18  pass
-Final layout, extracted      1.660-1.938   0.278      +0.13 to +0.20  pass
-===========================  ============  =========  ==============  ======
+===========================  ============  =========  ================  ======
+Builder, flow settings       1.914-2.749   0.835      +0.09 to +0.81    fail
+Buffer distance 300 um       1.186-1.941   0.755      +0.09 to +0.72    fail
+And skew bound 0.45 ns       1.420-1.847   0.427      +0.04 to +0.42    fail
+And alignment buffers        1.623-1.923   0.300      +0.15 to +0.21    pass
+Final placement, after tree  1.739-2.000   0.261      +0.12 to +0.18    pass
+Final layout, extracted      1.660-1.938   0.278      +0.13 to +0.20    pass
+===========================  ============  =========  ================  ======
 
 The ``pclk`` tree has 651 sinks, 0.68 to 0.71 ns of insertion and 0.03 ns of
 skew on the final layout. The last two rows are from the layout in the routing

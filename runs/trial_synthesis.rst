@@ -7,14 +7,14 @@ macros (about 1.7 mm2). The full RTL of every unit was synthesized at the slow
 corner at each count with ``make synth-trial``, registers kept as written, and
 the outline script counted cells, flops and area from each netlist.
 
-========  ======  =====  ======  ================  ================  ===========  =============
-Channels  Cells   Flops  Macros  Cells, um2        Cells with scan   Cells and    Distance from
-                                 as synthesized    flops, um2        macros, mm2  1.7 mm2
-========  ======  =====  ======  ================  ================  ===========  =============
-3         53,581  7,815  6       808,877           922,451           1.71         +0.01
-4         65,731  9,775  8       999,017           1,141,048         2.20         +0.50
-5         84,360  12,099 10      1,263,469         1,439,270         2.76         +1.06
-========  ======  =====  ======  ================  ================  ===========  =============
+========  ======  ======  ======  ================  ================  ===========  =============
+Channels  Cells   Flops   Macros  Cells, um2        Cells with scan   Cells and    Distance from
+                                  as synthesized    flops, um2        macros, mm2  1.7 mm2
+========  ======  ======  ======  ================  ================  ===========  =============
+3         53,581  7,815   6       808,877           922,451           1.71         +0.01
+4         65,731  9,775   8       999,017           1,141,048         2.20         +0.50
+5         84,360  12,099  10      1,263,469         1,439,270         2.76         +1.06
+========  ======  ======  ======  ================  ================  ===========  =============
 
 Three channels come nearest, so ``CHANNELS`` is 3, with six macros. The
 standard cells are twice the plan's estimate. Most of the difference is state
