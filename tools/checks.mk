@@ -8,8 +8,10 @@ CHECK_THREADS = 4
 CHECK_TIMEOUT = timeout 900
 CHECK_SRAM_MODELS = $(addprefix $(firstword $(wildcard $(KIT)/verilog) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog)/, \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
-CHECK_VERILATOR = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(CHECK_THREADS) +define+FUNCTIONAL
-CHECK_POPPY = poppy sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) +define+FUNCTIONAL
+CHECK_VERILATOR = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(CHECK_THREADS) +define+FUNCTIONAL \
+    +define+SBT_CHANNELS=$(CHANNELS)
+CHECK_POPPY = poppy sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) +define+FUNCTIONAL \
+    +define+SBT_CHANNELS=$(CHANNELS)
 CHECK_PNR = $(PNR) -threads $(CHECK_THREADS) -exit
 STD_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STD_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -224,7 +226,7 @@ clock-tree-bad: $(CLOCK_DIR)/$(CLOCK_STAGE).def
 	@echo "$@: pass, the check refused the delayed register"
 
 # Supply current density from sign-off's ir check
-EM_SIGNOFF = $(BUILD)/signoff/sbt
+EM_SIGNOFF = $(SIGNOFF_OUT)
 EM_NETS = VDD VSS
 em_check = python3 scripts/em_check.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
     --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)

@@ -7,7 +7,7 @@ STD_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 STD_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-# RTL files listed in design.json
+# RTL files listed in a design file
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Synthesis with gatesyn
@@ -30,13 +30,14 @@ PNR = /usr/local/bin/laypnr
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    OPENROAD_EXE=$(PNR) SBT_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS)
+    OPENROAD_EXE=$(PNR) SBT_LEVEL=$(LEVEL) SBT_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS)
 
 # Clock tree options
-# CTS_ARGS replaces the flow's own options, so it repeats the cluster size and buffer
-# distance of flow/route.mk. laypnr's tree builder spends skew on timing unless -max_skew
-# bounds it, and 0.45 ns leaves 0.15 ns of the 0.6 ns skew limit to routing.
-route_setting = $(shell sed -n 's/^export $(1) = //p' flow/route.mk)
+# CTS_ARGS replaces the flow's own options, so it repeats the cluster size of
+# flow/route.mk and the level's buffer distance. laypnr's tree builder spends skew on
+# timing unless -max_skew bounds it, and 0.45 ns leaves 0.15 ns of the 0.6 ns skew limit
+# to routing.
+route_setting = $(lastword $(shell sed -n 's/^export $(1) = //p' flow/route.mk flow/$(LEVEL).mk))
 CTS_MAX_SKEW = 0.45
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $(call route_setting,CTS_CLUSTER_SIZE) \

@@ -22,7 +22,7 @@ SIM_EXE = $(SIM_DIR)/verilator/V$(SIM_TOP)
 # Source list shared by both simulators
 $(SIM_DIR)/files.f: $(SIM_FILES) FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' +define+FUNCTIONAL $(SIM_FILES) > $@.new
+	@printf '%s\n' +define+FUNCTIONAL +define+SBT_CHANNELS=$(CHANNELS) $(SIM_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Verilator
