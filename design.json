@@ -21,6 +21,7 @@
     "rtl/sbt_top.sv"
   ],
   "inc": [],
+  "defines": ["SBT_CHANNELS=3"],
   "clocks": [
     {"port": "clk", "period_ns": 8.70, "target_ns": 8.70},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}

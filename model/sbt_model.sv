@@ -1,9 +1,14 @@
 // Sampit-SBT reference model
 `timescale 1ns/1ps
 
+`ifndef SBT_CHANNELS
+`define SBT_CHANNELS 3
+`endif
+
 package sbt_model_pkg;
 
-  localparam int CHANNELS = 3;
+  // Channel count of the level, from the level's design file
+  localparam int CHANNELS = `SBT_CHANNELS;
   localparam int QUEUE_DEPTH = 2 * CHANNELS;
   localparam int DUMP_SAMPLES = 512;
   localparam int HISTORY = 1024;

@@ -1,7 +1,14 @@
 // Sampit-SBT sideband tracker
 
+// Channel count of the level
+// Each level's design file sets SBT_CHANNELS: 3 for sbt, 4 for sbt4. The model reads the
+// same define, so the bench and the design always agree.
+`ifndef SBT_CHANNELS
+`define SBT_CHANNELS 3
+`endif
+
 module sbt_top #(
-    parameter int CHANNELS = 3
+    parameter int CHANNELS = `SBT_CHANNELS
 ) (
     input  logic        clk,
     input  logic        rst_n,
