@@ -1,15 +1,22 @@
 # Sampit-SBT build
 
-BUILD = build
+# Level
+# sbt is the released three-channel block and sbt4 the four-channel derivative. Each
+# level builds in a folder of its own, so both can be built side by side.
+LEVEL = sbt
+LEVELS = sbt sbt4
+include flow/$(LEVEL).mk
+BUILD = build/$(LEVEL)
 STAMPS = $(BUILD)/stamps
 KIT = $(BUILD)/kit/sg13g2_sram
 KIT_MANIFEST = $(BUILD)/kit/manifest.txt
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sbt_top.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
-RESULTS = $(BUILD)/flow/results/ihp-sg13g2/sbt/base
-REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/sbt/base
-CHANNELS = 3
+RESULTS = $(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
+REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/$(LEVEL)/base
+CHANNELS = $(SBT_CHANNELS)
+FLOW_SETTINGS = flow/config.mk flow/$(LEVEL).mk
 TRIAL_CHANNELS = 3 4 5
 PIN_ORDER = flow/sbt.pins
 
@@ -17,7 +24,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
 
-RTL_FILES = $(call design_files,design.json)
+RTL_FILES = $(call design_files,$(SBT_DESIGN_FILE))
 MACRO_LEF = $(KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 MACRO_SLOW_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 MACRO_FAST_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -26,34 +33,56 @@ VIEWS = $(BUILD)/views
 FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl \
     flow/macro_place.tcl flow/rows.tcl flow/history_registers.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl flow/report_place.tcl
-CTS_SCRIPTS = flow/post_cts.tcl flow/clock_arrival.tcl flow/check_clock.tcl flow/report_timing.tcl \
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_arrival.tcl flow/check_clock.tcl flow/report_timing.tcl \
     flow/write_def.tcl
 OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
     --macros RM_IHPSG13_1P_512x64_c2_bm_bist --scan-cells flow/scan_cells.txt
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci kit synth synth-trial outline floorplan place groute check-floorplan \
+.PHONY: FORCE all ci ci-level kit synth synth-trial outline floorplan place groute check-floorplan \
     check-floorplan-bad withdrawn-test equivalence early signoff-quick test pictures clean cts grt route \
     gds views supply supply-check signoff signoff-record
 
 all: synth-trial place groute check-floorplan
 
 # Continuous integration
-# Every target runs even after a failure, so that one run lists every miss.
-CI_TARGETS = kit synth floorplan place groute check-floorplan check-floorplan-bad withdrawn-test \
-    equivalence early signoff-quick test history-latency history-latency-bad history-figure-bad \
-    xprop-reset xprop-reset-bad em-check-bad supply-check
+# Both levels run side by side, each on half the cores, and every target runs even
+# after a failure, so that one run lists every miss. The bench, RTL and checks that do
+# not depend on the layout are shared, so each of those runs at one level only:
+# mutants at sbt and coverage at sbt4.
+CI_TARGETS = kit synth floorplan place groute check-floorplan check-floorplan-bad equivalence early \
+    signoff-quick test supply-check
+CI_TARGETS_sbt = withdrawn-test history-latency history-latency-bad \
+    history-figure-bad em-check-bad
+CI_TARGETS_sbt4 = xprop-reset xprop-reset-bad
+CI_QUICK_sbt = lock,design,bench,mutants
+CI_QUICK_sbt4 = lock,design,bench,coverage
+CI_THREADS = 7
 
 ci:
+	@mkdir -p build
+	@for level in $(LEVELS); do \
+	    echo "ci: $$level, log in build/ci_$$level.log"; \
+	    $(MAKE) --no-print-directory ci-level LEVEL=$$level THREADS=$(CI_THREADS) QUICK_JOBS=6 \
+	        > build/ci_$$level.log 2>&1 & \
+	done; wait
+	@failed=0; for level in $(LEVELS); do \
+	    cat build/ci_$$level.log; \
+	    tail -1 build/ci_$$level.log | grep -q "^ci: $$level: [0-9]* passed, 0 failed$$" || failed=1; \
+	done; \
+	grep -h "^ci: [a-z0-9]*: [0-9]* passed" $(foreach level,$(LEVELS),build/ci_$(level).log); \
+	test $$failed -eq 0
+
+ci-level:
 	@passed=0; failed=0; missed=""; \
-	for target in $(CI_TARGETS); do \
-	    echo "ci: $$target"; \
-	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	for target in $(CI_TARGETS) $(CI_TARGETS_$(LEVEL)); do \
+	    echo "ci: $(LEVEL): $$target"; \
+	    if $(MAKE) --no-print-directory $$target QUICK_CHECKS=$(CI_QUICK_$(LEVEL)); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
 	done; \
-	if [ -n "$$missed" ]; then echo "ci: failed:$$missed"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	if [ -n "$$missed" ]; then echo "ci: $(LEVEL): failed:$$missed"; fi; \
+	echo "ci: $(LEVEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Kit copy without the withdrawn macro
@@ -119,7 +148,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.inputs
 	    > $(BUILD)/flow/floorplan_def.log 2>&1
 
 $(STAMPS)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
-	@flow/hash_inputs.sh $@ $(SYNTH_NETLIST) constraints/sbt.sdc flow/config.mk $(FLOORPLAN_SCRIPTS) \
+	@flow/hash_inputs.sh $@ $(SYNTH_NETLIST) constraints/sbt.sdc $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS) \
 	    $(PIN_ORDER) flow/scan_cells.txt $(KIT_MANIFEST) -- '$(ORFS)' '$(PNR_VERSION)'
 
 # Placement, scan stitching and placed timing
@@ -137,7 +166,7 @@ $(RESULTS)/3_place.def: $(STAMPS)/place.inputs
 	@grep -h "^place:\|^tns\|^wns\|^worst slack" $(BUILD)/flow/place_timing.rpt
 
 $(STAMPS)/place.inputs: $(RESULTS)/2_floorplan.def FORCE
-	@flow/hash_inputs.sh $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
+	@flow/hash_inputs.sh $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
 	    $(PLACE_SCRIPTS) -- '$(ORFS)' '$(PNR_VERSION)'
 
 # Global route judge
@@ -185,7 +214,7 @@ $(RESULTS)/4_cts.def: $(STAMPS)/cts.inputs
 
 $(STAMPS)/cts.inputs: $(RESULTS)/3_place.def FORCE
 	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/route.mk constraints/sbt.sdc \
-	    $(CTS_SCRIPTS) -- '$(ORFS)' '$(PNR_VERSION)' '$(CTS_ARGS)'
+	    $(FLOW_SETTINGS) $(CTS_SCRIPTS) -- '$(ORFS)' '$(PNR_VERSION)' '$(CTS_ARGS)'
 
 # Global route with repair and antenna diodes
 # The router stops on overflow, and detailed routing starts only from a global route
@@ -302,7 +331,7 @@ $(VIEWS)/sbt_top.lef: $(STAMPS)/views.inputs
 $(STAMPS)/views.inputs: $(RESULTS)/6_final.gds.done FORCE
 	@flow/hash_inputs.sh $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
 	    $(RESULTS)/6_final.gds flow/write_views.tcl flow/mean_arrival.tcl flow/handoff_sdc.tcl \
-	    constraints/sbt.sdc $(SIGNOFF_SDC_HELPER) $(PIN_ORDER) flow/config.mk $(foreach corner,$(VIEW_CORNERS), \
+	    constraints/sbt.sdc $(SIGNOFF_SDC_HELPER) $(PIN_ORDER) $(FLOW_SETTINGS) $(foreach corner,$(VIEW_CORNERS), \
 	    $(call kit_liberty,$(corner))) -- '$(PNR_VERSION)'
 
 # Check of each view against the routed block
@@ -322,7 +351,7 @@ views-check:
 	echo "views-check: pass, abstract, timing models at $(VIEW_CORNERS) and constraints in $(VIEW_MODES)"
 
 # Abstract against the outline, pin order and supply straps
-check_lef = env SBT_CONFIG=flow/config.mk SBT_PIN_ORDER=$(PIN_ORDER) SBT_PIN_SCRIPT=flow/pins.tcl \
+check_lef = env SBT_CONFIG="$(FLOW_SETTINGS)" SBT_PIN_ORDER=$(PIN_ORDER) SBT_PIN_SCRIPT=flow/pins.tcl \
     SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/6_final.def SBT_ABSTRACT=$(1) \
     $(OPENROAD) scripts/check_lef.tcl
 
@@ -435,8 +464,9 @@ views-check-bad:
 	@echo "views-check-bad: pass, each check refused its broken view"
 
 # Floorplan and scan check of the placed design
-check_floorplan = env SBT_CONFIG=flow/config.mk SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
-    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/3_place.def \
+# $(1) pin order, $(2) DEF if not the placed one.
+check_floorplan = env SBT_CONFIG="$(FLOW_SETTINGS)" SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
+    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(or $(2),$(RESULTS)/3_place.def) \
     SBT_STD_AREA=$$(sed -n 's/^SBT_STD_AREA = //p' $(FLOORPLAN_DIR)/outline.txt) \
     $(OPENROAD) flow/check_floorplan.tcl
 
@@ -451,7 +481,24 @@ check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	@grep "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log | head -3
 	@grep -q "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log || \
 	    { echo "check-floorplan-bad: FAIL, the check failed for another reason"; exit 1; }
-	@echo "check-floorplan-bad: pass, the check refused the swapped edges"
+	@set -e; for case in far_port_buffer mux_register_off_centre gap_without_mouth; do \
+	    case $$case in \
+	        far_port_buffer) refusal="check: FAIL port_buffers: smp_valid meets its buffer";; \
+	        mux_register_off_centre) refusal="check: FAIL registers";; \
+	        gap_without_mouth) refusal="check: FAIL keepouts: no hard blockage with the";; \
+	    esac; \
+	    echo "check-floorplan-bad: the check must refuse tests/cases/$$case.tcl"; \
+	    env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/3_place.def \
+	        SBT_BAD_DEF=$(FLOORPLAN_DIR)/$$case.def $(OPENROAD) tests/cases/$$case.tcl \
+	        > $(FLOORPLAN_DIR)/$$case.log 2>&1 || { tail -5 $(FLOORPLAN_DIR)/$$case.log; exit 1; }; \
+	    grep "^$$case:" $(FLOORPLAN_DIR)/$$case.log; \
+	    if $(call check_floorplan,$(PIN_ORDER),$(FLOORPLAN_DIR)/$$case.def) > $(FLOORPLAN_DIR)/check_$$case.log 2>&1; then \
+	        echo "check-floorplan-bad: FAIL, the check passed tests/cases/$$case.tcl"; exit 1; fi; \
+	    grep "$$refusal" $(FLOORPLAN_DIR)/check_$$case.log || \
+	        { grep "check: FAIL" $(FLOORPLAN_DIR)/check_$$case.log | head -3; \
+	        echo "check-floorplan-bad: FAIL, the check failed for another reason"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: pass, the check refused the swapped edges and each broken layout"
 
 # A build with the withdrawn macro must fail
 withdrawn-test: $(KIT_MANIFEST)
@@ -484,31 +531,34 @@ $(STAMPS)/equivalence.inputs: $(RESULTS)/3_place.def FORCE
 
 # Sign-off on the placed design
 early: $(RESULTS)/3_place.def
-	$(SIGNOFF) run signoff/sbt.toml --early $(RESULTS)/3_place.def
+	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 # Bench, coverage and mutants through sign-off, in a folder of their own
+QUICK_CHECKS = lock,design,bench,coverage,mutants
+QUICK_JOBS = 8
+
 signoff-quick:
-	$(SIGNOFF) run signoff/sbt.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick -j 8
+	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --only $(QUICK_CHECKS) --out $(BUILD)/signoff/quick -j $(QUICK_JOBS)
 
 # Supply feed points under the chip's TopMetal2 straps
 # The pitch, width and first centre are the chip's, given in the block's frame, and
-# signoff/supply.toml is generated from them and the flow settings.
+# each level's supply file is generated from them and the level's flow settings.
 CHIP_STRAP_PITCH = 151.2
 CHIP_STRAP_WIDTH = 10
 CHIP_STRAP_OFFSET = 37.8
-supply_points = python3 scripts/supply_points.py --config flow/config.mk --pitch $(CHIP_STRAP_PITCH) \
+supply_points = python3 scripts/supply_points.py --config $(FLOW_SETTINGS) --pitch $(CHIP_STRAP_PITCH) \
     --width $(CHIP_STRAP_WIDTH) --offset $(CHIP_STRAP_OFFSET) --output $(1)
 
 supply:
-	@$(call supply_points,signoff/supply.toml)
+	@$(call supply_points,$(SBT_SUPPLY_FILE))
 
 supply-check:
 	@mkdir -p $(BUILD)/supply
 	@$(call supply_points,$(BUILD)/supply/supply.toml) > $(BUILD)/supply/supply.log
-	@cmp -s signoff/supply.toml $(BUILD)/supply/supply.toml || \
-	    { diff signoff/supply.toml $(BUILD)/supply/supply.toml | head -8; \
-	    echo "supply-check: FAIL signoff/supply.toml is not what make supply writes"; exit 1; }
-	@echo "supply-check: pass, signoff/supply.toml matches the flow settings"
+	@cmp -s $(SBT_SUPPLY_FILE) $(BUILD)/supply/supply.toml || \
+	    { diff $(SBT_SUPPLY_FILE) $(BUILD)/supply/supply.toml | head -8; \
+	    echo "supply-check: FAIL $(SBT_SUPPLY_FILE) is not what make supply writes"; exit 1; }
+	@echo "supply-check: pass, $(SBT_SUPPLY_FILE) matches the flow settings of $(LEVEL)"
 
 # Whole sign-off from a clean build
 # Every check runs even after a failure, so that one run lists every miss. Only a
@@ -516,23 +566,24 @@ supply-check:
 SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan \
     withdrawn-test views-check
 SIGNOFF_ARGS = -j 12
+SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
 signoff signoff-record:
-	@echo "$@: cleaning $(BUILD) and building from synthesis to the views"
+	@echo "$@: cleaning $(BUILD) and building $(LEVEL) from synthesis to the views"
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	echo "$@: sign-off, log in $(BUILD)/signoff/run.log"; \
-	$(SIGNOFF) run signoff/sbt.toml $(SIGNOFF_ARGS) $(if $(filter signoff-record,$@),--record) \
-	    > $(BUILD)/signoff/run.log 2>&1; \
+	echo "$@: sign-off of $(LEVEL), log in $(BUILD)/signoff/run.log"; \
+	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    $(if $(filter signoff-record,$@),--record) > $(BUILD)/signoff/run.log 2>&1; \
 	grep -v "^ *pass " $(BUILD)/signoff/run.log | tail -40; \
 	tail -1 $(BUILD)/signoff/run.log | grep -q "^SIGNOFF PASS" || failed="sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL $$failed"; exit 1; fi; \
-	echo "$@: pass, sign-off and every own check"
+	echo "$@: pass, sign-off of $(LEVEL) and every own check"
 
 # Testbench
 # tools/sim.mk names the bench's targets in BENCH_TARGETS.

@@ -87,7 +87,16 @@ foreach clock {clk pclk} {
 # after it.
 lassign $read_window window_low window_high
 set clk_arrivals [dict get $arrivals clk]
-for {set bank 0} {$bank < 6} {incr bank} {
+set bank_list {}
+dict for {pin time} $clk_arrivals {
+    if {[regexp {^u_history\.g_bank\\?\[([0-9]+)\\?\]\.u_bank\.u_macro/A_CLK$} $pin -> bank]} {
+        lappend bank_list $bank
+    }
+}
+if {![llength $bank_list]} {
+    fail read_clock "no arrival at any bank's A_CLK pin"
+}
+foreach bank [lsort -integer $bank_list] {
     set macro_time ""
     set offsets {}
     dict for {pin time} $clk_arrivals {

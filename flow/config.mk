@@ -1,11 +1,17 @@
 # Sampit-SBT flow settings
 
 SBT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-SBT_BUILD ?= $(SBT_ROOT)/build
+SBT_LEVEL ?= sbt
+SBT_BUILD ?= $(SBT_ROOT)/build/$(SBT_LEVEL)
+
+# Level
+# Each level's own settings (channel count, outline, floorplan windows) stand in
+# flow/LEVEL.mk.
+include $(SBT_ROOT)/flow/$(SBT_LEVEL).mk
 
 # Design
 export DESIGN_NAME = sbt_top
-export DESIGN_NICKNAME = sbt
+export DESIGN_NICKNAME = $(SBT_LEVEL)
 export PLATFORM = ihp-sg13g2
 export WORK_HOME = $(SBT_BUILD)/flow
 export SDC_FILE = $(SBT_ROOT)/constraints/sbt.sdc
@@ -31,12 +37,6 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 \
     sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Outline
-# Derived by flow/outline.py from the synthesized netlist at 52% starting utilization
-# and 1.5:1; provisional until RTL freeze.
-export DIE_AREA = 0 0 2310.72 1549.80
-export CORE_AREA = 10.08 11.34 2300.64 1538.46
-
 # Floorplan
 export MAKE_TRACKS = $(SBT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(SBT_ROOT)/flow/fastroute.tcl
@@ -59,13 +59,10 @@ export SBT_NORTH_PIN_START = 20
 export MACRO_PLACEMENT_TCL = $(SBT_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(SBT_ROOT)/flow/rows.tcl
 export POST_TAPCELL_TCL = $(SBT_ROOT)/flow/history_registers.tcl
-export SBT_WEST_REGION = 500
-export SBT_COLUMN_GAP = 60
 export SBT_PIN_CHANNEL = 80
 export SBT_GCELL = 7.2
 export SBT_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(SBT_MACRO_HALO) $(SBT_MACRO_HALO)
-export SBT_GAP_MOUTH = 30
 
 # Power grid
 # The TopMetal1 straps alternate VDD and VSS every 75.6 um. Each crossing with a Metal1

@@ -1,6 +1,9 @@
 # Global routing layers
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(SBT_CLOCK_LAYERS)]} {
+    set_routing_layers -clock $::env(SBT_CLOCK_LAYERS)
+}
 
 # Derate the lower layers, which carry the cells' pins
 # Metal2 shares the upright wires through the column gap with Metal4, and Metal3 carries

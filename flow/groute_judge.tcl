@@ -27,9 +27,12 @@ foreach inst [$block getInsts] {
 
 # Find each block's pin channel and column gap
 # The channel runs between the two rows over the block's width, and the gap between the
-# two columns over the block's height. The south block is a single pair with no gap.
+# two columns over the block's height. A block of a single pair has no gap.
 set regions {}
+set expected 0
 dict for {side boxes} $blocks {
+    set columns [llength [lsort -unique [lmap box $boxes {lindex $box 0}]]]
+    incr expected [expr {$columns > 1 ? 2 : 1}]
     set lx [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
     set ly [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
     set ux [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
@@ -77,8 +80,8 @@ foreach region $regions {
     incr crowded $count
 }
 puts "groute_judge: [llength $markers] overflowing gcell edges in the whole core"
-if {[llength $regions] != 3} {
-    puts "groute_judge: FAIL, found [llength $regions] regions, not two channels and one gap"
+if {[dict size $blocks] != 2 || [llength $regions] != $expected} {
+    puts "groute_judge: FAIL, found [llength $regions] regions in [dict size $blocks] blocks, not $expected in 2"
     exit 1
 }
 if {$crowded} {

@@ -3,6 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Count the banks
+set banks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SBT_MACRO)
+            && [regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+        dict set banks $index $inst
+    }
+}
+set bank_count [dict size $banks]
+
 # Find the read registers and their banks
 # Bit k of bank b captures A_DOUT[k] of bank b's macro. The pairing is read from the
 # netlist, so that a register sits under the pin that drives it. The tie cells on the
@@ -24,8 +34,8 @@ foreach inst [$block getInsts] {
     }
     lappend registers [list $inst $bit $pin]
 }
-if {[llength $registers] != 6 * 64} {
-    utl::error FLW 942 "history_registers: found [llength $registers] bank read registers, not [expr {6 * 64}]"
+if {[llength $registers] != $bank_count * 64} {
+    utl::error FLW 942 "history_registers: found [llength $registers] bank read registers, not [expr {$bank_count * 64}]"
 }
 
 # Find the rows next to a pin edge
@@ -89,36 +99,57 @@ if {[dict size $mux_register] != 64} {
     utl::error FLW 944 "history_registers: found [dict size $mux_register] mux register bits, not 64"
 }
 
-# Place the mux register in the middle band under the column gap
-# Left free, it follows the four north banks into their pin channel and draws the
-# voter after it, which overflowed the channel at the gap. Its 64 bits stand in eight
-# columns of eight, a flop's width apart and on every other row, so that the select
-# before it and the voter's data register can sit between them.
-set west_bank ""
-set east_bank ""
-foreach entry $registers {
-    set macro [[lindex $entry 2] getInst]
-    if {[regexp {g_bank\\?\[0\\?\]} [$macro getName]]} {
-        set west_bank $macro
-    } elseif {[regexp {g_bank\\?\[2\\?\]} [$macro getName]]} {
-        set east_bank $macro
+# Find the column gaps on the middle band
+# The north block's first gap lies between the lower rows of its first two pairs, banks
+# 0 and 2. The south block has a gap of its own when it holds two pairs or more.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set north_lower {}
+set south_upper {}
+dict for {index macro} $banks {
+    set box [$macro getBBox]
+    if {$index % 2 == 0 && [$box yMin] > $middle} {
+        lappend north_lower [list [$box xMin] $macro]
+    } elseif {$index % 2 == 1 && [$box yMax] < $middle} {
+        lappend south_upper [list [$box xMin] $macro]
     }
 }
-set gap_centre [expr {([[$west_bank getBBox] xMax] + [[$east_bank getBBox] xMin]) / 2}]
-set mouth_y [expr {[[$west_bank getBBox] yMin] - round($::env(SBT_GAP_MOUTH) * $dbu)}]
+set north_lower [lmap entry [lsort -integer -index 0 $north_lower] {lindex $entry 1}]
+set south_upper [lmap entry [lsort -integer -index 0 $south_upper] {lindex $entry 1}]
+if {[llength $north_lower] < 2} {
+    utl::error FLW 945 "history_registers: the north block has no column gap"
+}
+set gap_centre [expr {([[[lindex $north_lower 0] getBBox] xMax] + [[[lindex $north_lower 1] getBBox] xMin]) / 2}]
+set mouth [expr {round($::env(SBT_GAP_MOUTH) * $dbu)}]
+set top_y [expr {[[[lindex $north_lower 0] getBBox] yMin] - $mouth}]
+set bottom_y [expr {[[[lindex $south_upper 0] getBBox] yMax] + $mouth}]
+set balanced [expr {[llength $south_upper] >= 2}]
+
+# Place the mux register in the middle band under the column gap
+# Left free, it follows the north banks into their pin channel and draws the voter
+# after it, which overflowed the channel at the gap. Its 64 bits stand in eight columns
+# of eight, a flop's width apart and on every other row, so that the select before it
+# and the voter's data register can sit between them. With one south pair it sits at
+# the top of the band under the north gap, and with a south gap as well it sits halfway
+# between the two mouths, so that both blocks' read buses are equally long.
 set width [[[dict get $mux_register 0] getMaster] getWidth]
 set pitch [expr {2 * $width}]
-set top_rows {}
+set band_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $mouth_y && [$box xMin] <= $gap_centre - 4 * $pitch && [$box xMax] >= $gap_centre + 4 * $pitch} {
-        lappend top_rows [list [$box yMin] $row]
+    if {[$box yMax] <= $top_y && [$box yMin] >= $bottom_y
+            && [$box xMin] <= $gap_centre - 4 * $pitch && [$box xMax] >= $gap_centre + 4 * $pitch} {
+        lappend band_rows [list [$box yMin] $row]
     }
 }
-set top_rows [lmap entry [lsort -integer -decreasing -index 0 $top_rows] {lindex $entry 1}]
+set band_rows [lmap entry [lsort -integer -decreasing -index 0 $band_rows] {lindex $entry 1}]
+set first_row 2
+if {$balanced} {
+    set first_row [expr {max(0, [llength $band_rows] / 2 - 8)}]
+}
 for {set bit 0} {$bit < 64} {incr bit} {
     set inst [dict get $mux_register $bit]
-    set row [lindex $top_rows [expr {2 * ($bit / 8) + 2}]]
+    set row [lindex $band_rows [expr {2 * ($bit / 8) + $first_row}]]
     set site [$row getSpacing]
     set origin_x [lindex [$row getOrigin] 0]
     set x [expr {$gap_centre + ($bit % 8 - 4) * $pitch + $width / 2}]
@@ -127,5 +158,6 @@ for {set bit 0} {$bit < 64} {incr bit} {
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus LOCKED
 }
-puts [format "history_registers: mux register in 8 columns of 8 under the column gap at x %.1f um" \
-    [expr {$gap_centre / double($dbu)}]]
+puts [format "history_registers: mux register in 8 columns of 8 under the column gap at x %.1f um, y %.1f to %.1f um" \
+    [expr {$gap_centre / double($dbu)}] [expr {[[[dict get $mux_register 63] getBBox] yMin] / double($dbu)}] \
+    [expr {[[[dict get $mux_register 0] getBBox] yMax] / double($dbu)}]]

@@ -24,15 +24,27 @@ foreach inst [$block getInsts] {
     }
     dict set banks $index $inst
 }
-if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5}} {
-    utl::error FLW 903 "macro_place: the floorplan holds banks 0 to 5, found [lsort -integer [dict keys $banks]]"
+set count [dict size $banks]
+set expected {}
+for {set index 0} {$index < $count} {incr index} {
+    lappend expected $index
+}
+if {$count == 0 || $count % 2 || [lsort -integer [dict keys $banks]] ne $expected} {
+    utl::error FLW 903 "macro_place: banks [lsort -integer [dict keys $banks]] found, not 0 to an odd number"
 }
 
+# Split the pairs into two blocks
+# Channel c keeps its history in banks 2c and 2c+1, one facing pair. The first half of
+# the pairs forms the north block and the rest the south block, one column a pair.
+set pairs [expr {$count / 2}]
+set north_pairs [expr {($pairs + 1) / 2}]
+set south_pairs [expr {$pairs - $north_pairs}]
+puts "macro_place: $count banks, $north_pairs pairs in the north block and $south_pairs in the south block"
+
 # Derive the slots
-# The north block is two columns of facing pairs and the south block one pair. A block's
-# outer row sits on the core edge, and its inner row faces it across the pin channel. The
-# pins lie on the bottom edge in R0, so every row whose pin channel lies above it is
-# mirrored (MX).
+# A block's outer row sits on the core edge, and its inner row faces it across the pin
+# channel. The pins lie on the bottom edge in R0, so every row whose pin channel lies
+# above it is mirrored (MX).
 set master [[dict get $banks 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
@@ -45,13 +57,14 @@ set gcell $::env(SBT_GCELL)
 # lines.
 set gap [expr {ceil($::env(SBT_COLUMN_GAP) / $gcell - 1e-6) * $gcell}]
 set west_x [expr {ceil(($core_lx + $::env(SBT_WEST_REGION) + $width) / $gcell - 1e-6) * $gcell - $width}]
-set east_x [expr {$west_x + $width + $gap}]
+set north_width [expr {$north_pairs * $width + ($north_pairs - 1) * $gap}]
+set south_width [expr {$south_pairs * $width + ($south_pairs - 1) * $gap}]
 
-# Centre the south pair under the north block's column gap
+# Centre the south block under the north block
 # Its offset from the routing tracks is kept equal to the north block's, so that its
 # pins meet the tracks as theirs do.
 set site 0.48
-set south_x [expr {$west_x + round(($width + $gap) / 2.0 / $site) * $site}]
+set south_x [expr {$west_x + round(($north_width - $south_width) / 2.0 / $site) * $site}]
 
 # Keep the inner rows' pins in free gcells
 # The pins of an inner row lie 1 um inside the gcell line that the row's pin edge just
@@ -60,8 +73,8 @@ set south_outer_y $core_ly
 set south_inner_y [expr {ceil(($core_ly + $height + $channel + 1.0) / $gcell - 1e-6) * $gcell - 1.0}]
 set north_outer_y [expr {$core_uy - $height}]
 set north_inner_y [expr {floor(($north_outer_y - $channel - 1.0) / $gcell + 1e-6) * $gcell + 1.0 - $height}]
-if {$east_x + $width > $core_ux} {
-    utl::error FLW 904 "macro_place: the blocks end at [expr {$east_x + $width}] um, beyond the core at $core_ux um"
+if {$west_x + $north_width > $core_ux} {
+    utl::error FLW 904 "macro_place: the blocks end at [expr {$west_x + $north_width}] um, beyond the core at $core_ux um"
 }
 set middle_band [expr {$north_inner_y - $south_inner_y - $height}]
 if {$middle_band < $channel} {
@@ -70,15 +83,20 @@ if {$middle_band < $channel} {
 puts [format "macro_place: middle band %.2f um high" $middle_band]
 
 # Map banks to slots
-# Channel c keeps its history in banks 2c and 2c+1, one facing pair. Channels 0 and 1
-# form the north block and channel 2 the south block.
-set slots [dict create \
-    0 [list $west_x $north_inner_y MX] \
-    1 [list $west_x $north_outer_y R0] \
-    2 [list $east_x $north_inner_y MX] \
-    3 [list $east_x $north_outer_y R0] \
-    4 [list $south_x $south_outer_y MX] \
-    5 [list $south_x $south_inner_y R0]]
+# The even bank of a pair takes the lower row and the odd bank the upper row, so the
+# south block mirrors the north one.
+set slots [dict create]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    if {$pair < $north_pairs} {
+        set x [expr {$west_x + $pair * ($width + $gap)}]
+        dict set slots [expr {2 * $pair}] [list $x $north_inner_y MX]
+        dict set slots [expr {2 * $pair + 1}] [list $x $north_outer_y R0]
+    } else {
+        set x [expr {$south_x + ($pair - $north_pairs) * ($width + $gap)}]
+        dict set slots [expr {2 * $pair}] [list $x $south_outer_y MX]
+        dict set slots [expr {2 * $pair + 1}] [list $x $south_inner_y R0]
+    }
+}
 
 # Place and lock the banks
 foreach index [lsort -integer [dict keys $banks]] {
@@ -90,11 +108,19 @@ foreach index [lsort -integer [dict keys $banks]] {
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orientation]
 }
 
-# Keep the column gap for wires
-# The gap carries the wires between the north block and the middle band. It takes no
-# cells, and neither does its mouth on the middle band, so that the wires can fan out
-# there.
-set gap_lx [expr {$west_x + $width}]
-set gap_ux $east_x
+# Keep the column gaps for wires
+# A gap carries the wires between its block and the middle band. It takes no cells,
+# and neither does its mouth on the middle band, so that the wires can fan out there.
 set mouth $::env(SBT_GAP_MOUTH)
-create_blockage -region [list $gap_lx [expr {$north_inner_y - $mouth}] $gap_ux [expr {$north_outer_y + $height}]]
+for {set column 1} {$column < $north_pairs} {incr column} {
+    set gap_ux [expr {$west_x + $column * ($width + $gap)}]
+    create_blockage -region [list [expr {$gap_ux - $gap}] [expr {$north_inner_y - $mouth}] $gap_ux \
+        [expr {$north_outer_y + $height}]]
+    puts [format "macro_place: north column gap %.2f to %.2f um" [expr {$gap_ux - $gap}] $gap_ux]
+}
+for {set column 1} {$column < $south_pairs} {incr column} {
+    set gap_ux [expr {$south_x + $column * ($width + $gap)}]
+    create_blockage -region [list [expr {$gap_ux - $gap}] $south_outer_y $gap_ux \
+        [expr {$south_inner_y + $height + $mouth}]]
+    puts [format "macro_place: south column gap %.2f to %.2f um" [expr {$gap_ux - $gap}] $gap_ux]
+}

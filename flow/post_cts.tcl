@@ -35,7 +35,10 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 # them up to 0.4 ns after A_CLK. A buffer before A_CLK, or before the bank's clock gate
 # where the registers come too early, moves the mean offset into 0.08 to 0.22 ns, well
 # inside the 0 to 0.3 ns that the read path allows.
-for {set bank 0} {$bank < 6} {incr bank} {
+if {![dict size $macro_pins] || [lsort [dict keys $macro_pins]] ne [lsort [dict keys $register_pins]]} {
+    utl::error FLW 952 "post_cts: banks [dict keys $macro_pins] have read registers [dict keys $register_pins]"
+}
+foreach bank [lsort -integer [dict keys $macro_pins]] {
     set macro_pin [dict get $macro_pins $bank]
     set inserted 0
     while {1} {

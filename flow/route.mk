@@ -2,9 +2,9 @@
 
 # Clock tree
 # The cells' fanout limit of 8 binds the tree too, so the leaf clusters hold 8 sinks. The
-# buffer distance keeps the tree to about 20 levels over the 2.7 mm to the far banks.
+# buffer distance is the level's own.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(SBT_ROOT)/flow/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SBT_ROOT)/flow/post_cts.tcl
 export SBT_SDC = $(SBT_ROOT)/constraints/sbt.sdc

@@ -12,13 +12,15 @@ proc fail {item text} {
 
 # Read the flow settings
 set settings [dict create]
-set file [open $::env(SBT_CONFIG)]
-while {[gets $file line] >= 0} {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach path $::env(SBT_CONFIG) {
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
 proc setting {name} {
     global settings
     if {![dict exists $settings $name]} {
@@ -87,7 +89,7 @@ foreach library [[ord::get_db] getLibs] {
 if {$master eq ""} {
     error "check_lef: $::env(SBT_ABSTRACT) has no macro [$block getName]"
 }
-puts "check_lef: $::env(SBT_ABSTRACT) against $::env(SBT_DEF), [file tail $::env(SBT_CONFIG)] and [file tail $::env(SBT_PIN_ORDER)]"
+puts "check_lef: $::env(SBT_ABSTRACT) against $::env(SBT_DEF), [lmap path $::env(SBT_CONFIG) {file tail $path}] and [file tail $::env(SBT_PIN_ORDER)]"
 
 # Outline
 set width [um [$master getWidth]]

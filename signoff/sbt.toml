@@ -1,12 +1,12 @@
 # Sampit-SBT sign-off configuration
 
-include = ["signoff/sbt.limits.toml", "signoff/supply.toml"]
+include = ["signoff/sbt.limits.toml", "signoff/sbt.supply.toml"]
 design = "design.json"
 
 [files]
-synth = "build/synth/sbt_top.v"
-def = "build/flow/results/ihp-sg13g2/sbt/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/sbt/base/6_final.gds"
+synth = "build/sbt/synth/sbt_top.v"
+def = "build/sbt/flow/results/ihp-sg13g2/sbt/base/6_final.def"
+gds = "build/sbt/flow/results/ihp-sg13g2/sbt/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
