@@ -11,14 +11,17 @@ proc fail {item text} {
 }
 
 # Read the flow settings
+# A later file overrides an earlier one, as make reads them.
 set settings [dict create]
-set file [open $::env(SBT_CONFIG)]
-while {[gets $file line] >= 0} {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach path $::env(SBT_CONFIG) {
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
 proc setting {name} {
     global settings
     if {![dict exists $settings $name]} {
@@ -38,7 +41,7 @@ proc um {value} {
     global dbu
     expr {$value / double($dbu)}
 }
-puts "check: $::env(SBT_DEF) against [file tail $::env(SBT_CONFIG)] and [file tail $::env(SBT_PIN_ORDER)]"
+puts "check: $::env(SBT_DEF) against [join [lmap path $::env(SBT_CONFIG) {file tail $path}] {, }] and [file tail $::env(SBT_PIN_ORDER)]"
 
 # Outline and aspect
 set die [$block getDieArea]
@@ -60,7 +63,9 @@ if {abs($aspect - 1.5) > 0.005} {
 }
 
 # Macros and their orientation
+# Each channel keeps its history in one facing pair of banks.
 set macro_master [setting SBT_MACRO]
+set bank_count [expr {2 * [setting SBT_CHANNELS]}]
 set macros {}
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -70,8 +75,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
     }
 }
-if {[llength $macros] != 6} {
-    fail macros "[llength $macros] macros of $macro_master, not 6"
+if {[llength $macros] != $bank_count} {
+    fail macros "[llength $macros] macros of $macro_master, not $bank_count"
 }
 
 # Utilization
@@ -109,6 +114,7 @@ set channel [setting SBT_PIN_CHANNEL]
 set gap [setting SBT_COLUMN_GAP]
 set west_region [setting SBT_WEST_REGION]
 set gcell [setting SBT_GCELL]
+set mouth [setting SBT_GAP_MOUTH]
 set banks [dict create]
 foreach inst $macros {
     if {[regexp {\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
@@ -120,15 +126,33 @@ foreach inst $macros {
         fail macros "[$inst getName] lies outside the core"
     }
 }
-if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5}} {
-    fail macros "banks [lsort -integer [dict keys $banks]] found, not 0 to 5"
+set expected {}
+for {set index 0} {$index < $bank_count} {incr index} {
+    lappend expected $index
+}
+if {[lsort -integer [dict keys $banks]] ne $expected || $bank_count < 4} {
+    fail macros "banks [lsort -integer [dict keys $banks]] found, not 0 to [expr {$bank_count - 1}] in two blocks"
     puts "check_floorplan: $failures failures"
     exit 1
 }
 
+# Split the pairs into blocks
+# Banks 2c and 2c+1 are channel c's pair. The first half of the pairs, rounded up, forms
+# the north block and the rest the south block.
+set pairs [expr {$bank_count / 2}]
+set north_pairs [expr {($pairs + 1) / 2}]
+set south_pairs [expr {$pairs - $north_pairs}]
+set north_banks {}
+set south_banks {}
+dict for {index inst} $banks {
+    if {$index < 2 * $north_pairs} {
+        lappend north_banks $index
+    } else {
+        lappend south_banks $index
+    }
+}
+
 # Outline each block
-# Channels 0 and 1 (banks 0 to 3) form the north block and channel 2 (banks 4 and 5)
-# the south block.
 proc outline {banks indices} {
     set lx 1e12
     set ly 1e12
@@ -143,9 +167,9 @@ proc outline {banks indices} {
     }
     list $lx $ly $ux $uy
 }
-lassign [outline $banks {0 1 2 3}] north_lx north_ly north_ux north_uy
-lassign [outline $banks {4 5}] south_lx south_ly south_ux south_uy
-set first_macro_x $north_lx
+lassign [outline $banks $north_banks] north_lx north_ly north_ux north_uy
+lassign [outline $banks $south_banks] south_lx south_ly south_ux south_uy
+set first_macro_x [expr {min($north_lx, $south_lx)}]
 set block_faults 0
 if {$north_lx - $core_lx < $west_region || $north_lx - $core_lx > $west_region + $gcell} {
     fail macros [format "the north block starts %.1f um from the west core edge, not %s" [expr {$north_lx - $core_lx}] $west_region]
@@ -157,65 +181,88 @@ if {abs($north_uy - $core_uy) > 0.01 || abs($south_ly - $core_ly) > 0.01} {
     incr block_faults
 }
 
-# Centre the south pair under the column gap
-set west_edge [um [[[dict get $banks 0] getBBox] xMax]]
-set east_edge [um [[[dict get $banks 2] getBBox] xMin]]
-set gap_centre [expr {($west_edge + $east_edge) / 2.0}]
+# Centre the south block under the north block
+# With two north pairs the north block's centre is its column gap's.
+set north_centre [expr {($north_lx + $north_ux) / 2.0}]
 set south_centre [expr {($south_lx + $south_ux) / 2.0}]
-if {abs($south_centre - $gap_centre) > $gcell} {
-    fail macros [format "the south pair is centred at %.2f um, not under the column gap at %.2f um" $south_centre $gap_centre]
+if {abs($south_centre - $north_centre) > $gcell} {
+    fail macros [format "the south block is centred at %.2f um, not under the north block at %.2f um" $south_centre $north_centre]
     incr block_faults
 }
 
-# Keep the middle band near 600 um
+# Keep the middle band in its window
 # The band holds the channels, the voter and the record queue, and was sized for them.
+lassign [setting SBT_MIDDLE_BAND] band_min band_max
 set band [expr {$north_ly - $south_uy}]
-if {$band < 550.0 || $band > 650.0} {
-    fail macros [format "middle band of %.1f um, not about 600 um" $band]
+if {$band < $band_min || $band > $band_max} {
+    fail macros [format "middle band of %.1f um, not %s to %s um" $band $band_min $band_max]
     incr block_faults
 }
 if {!$block_faults} {
-    pass macros [format "north block %.1f um from the west core edge, south pair %.2f um off the gap centre, middle band %.1f um" \
-        [expr {$north_lx - $core_lx}] [expr {$south_centre - $gap_centre}] $band]
+    pass macros [format "%d banks, %d pairs north and %d south, north block %.1f um from the west core edge, south block %.2f um off its centre, middle band %.1f um" \
+        $bank_count $north_pairs $south_pairs [expr {$north_lx - $core_lx}] [expr {$south_centre - $north_centre}] $band]
 }
 
 # Check each facing pair across its pin channel
+# The even bank takes the lower row and the odd bank the upper row.
 set faced 0
-for {set pair 0} {$pair < 3} {incr pair} {
-    set lower [dict get $banks [expr {2 * $pair}]]
-    set upper [dict get $banks [expr {2 * $pair + 1}]]
-    if {[[$lower getBBox] yMin] > [[$upper getBBox] yMin]} {
-        lassign [list $upper $lower] lower upper
-    }
+set middle_y [expr {($core_ly + $core_uy) / 2.0}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set even [expr {2 * $pair}]
+    set odd [expr {2 * $pair + 1}]
+    set lower [dict get $banks $even]
+    set upper [dict get $banks $odd]
     set below [$lower getBBox]
     set above [$upper getBBox]
     set space [expr {[um [$above yMin]] - [um [$below yMax]]}]
+    set side [expr {$pair < $north_pairs ? "north" : "south"}]
     if {[$below xMin] != [$above xMin]} {
-        fail orientation "banks [expr {2 * $pair}] and [expr {2 * $pair + 1}] are not in one column"
+        fail orientation "banks $even and $odd are not in one column"
+    } elseif {[$below yMin] > [$above yMin]} {
+        fail orientation "bank $even lies above bank $odd"
+    } elseif {($side eq "north") != ([um [$below yMin]] > $middle_y)} {
+        fail orientation "banks $even and $odd are not in the $side block"
     } elseif {[pin_edge $lower] ne "north" || [pin_edge $upper] ne "south"} {
-        fail orientation "banks [expr {2 * $pair}] and [expr {2 * $pair + 1}] do not face each other ([$lower getOrient] pins [pin_edge $lower], [$upper getOrient] pins [pin_edge $upper])"
+        fail orientation "banks $even and $odd do not face each other ([$lower getOrient] pins [pin_edge $lower], [$upper getOrient] pins [pin_edge $upper])"
     } elseif {$space < $channel || $space > $channel + 8} {
-        fail orientation [format "pin channel of banks %d and %d is %.2f um, not %s" [expr {2 * $pair}] [expr {2 * $pair + 1}] $space $channel]
+        fail orientation [format "pin channel of banks %d and %d is %.2f um, not %s" $even $odd $space $channel]
     } else {
         incr faced
     }
 }
-if {$faced == 3} {
-    pass orientation "three facing pairs, every pin edge on its channel"
+if {$faced == $pairs} {
+    pass orientation "$pairs facing pairs, every pin edge on its channel"
 }
 
 # Check the column gaps
-foreach inst $macros {
-    set box [$inst getBBox]
-    foreach other $macros {
-        set next [$other getBBox]
-        if {[$next yMin] == [$box yMin] && [$next xMin] > [$box xMax]} {
-            set space [expr {[um [$next xMin]] - [um [$box xMax]]}]
+# Neighbouring columns of a block stand one gap apart in both rows. The gaps between the
+# lower rows of the north block and the upper rows of the south block open onto the band.
+set column_gaps {}
+foreach {side indices} [list north $north_banks south $south_banks] {
+    foreach parity {0 1} {
+        set row {}
+        foreach index $indices {
+            if {$index % 2 == $parity} {
+                set box [[dict get $banks $index] getBBox]
+                lappend row [list [$box xMin] [$box xMax]]
+            }
+        }
+        set row [lsort -integer -index 0 $row]
+        for {set column 1} {$column < [llength $row]} {incr column} {
+            set west_ux [lindex $row [expr {$column - 1}] 1]
+            set east_lx [lindex $row $column 0]
+            set space [expr {[um $east_lx] - [um $west_ux]}]
             if {$space < $gap - 0.01 || $space > $gap + $gcell} {
                 fail gaps [format "column gap of %.2f um, not %s to a gcell more" $space $gap]
             }
+            if {($side eq "north") == ($parity == 0)} {
+                lappend column_gaps [list $side $west_ux $east_lx]
+            }
         }
     }
+}
+if {[llength $column_gaps] != $pairs - 2} {
+    fail gaps "[llength $column_gaps] column gaps, not [expr {$pairs - 2}]"
 }
 
 # Bank read registers beside their pins
@@ -246,6 +293,8 @@ foreach inst [$block getInsts] {
 }
 set mux_outside 0
 set mux_bits 0
+set mux_ly 1e12
+set mux_uy -1e12
 foreach inst [$block getInsts] {
     if {[regexp {^u_history\.read_data\\?\[[0-9]+\\?\]} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
         incr mux_bits
@@ -253,14 +302,32 @@ foreach inst [$block getInsts] {
         if {[um [$box yMin]] < $south_uy || [um [$box yMax]] > $north_ly} {
             incr mux_outside
         }
+        set mux_ly [expr {min($mux_ly, [um [$box yMin]])}]
+        set mux_uy [expr {max($mux_uy, [um [$box yMax]])}]
     }
 }
-if {$read_registers != 6 * 64 || $far_registers || $mux_bits != 64 || $mux_outside} {
+if {$read_registers != $bank_count * 64 || $far_registers || $mux_bits != 64 || $mux_outside} {
     fail registers [format "%d of %d bank read registers over 50 um from their pins (the farthest %.1f um), %d of %d mux register bits outside the middle band" \
         $far_registers $read_registers $farthest $mux_outside $mux_bits]
 } else {
     pass registers [format "%d bank read registers within %.1f um of their pins, the mux register in the middle band" \
         $read_registers $farthest]
+}
+
+# Balance the mux register between the blocks
+# With a column gap in each block the register sits halfway between the two mouths, so
+# that both read buses are equally long. It stands on whole rows counted down from the
+# north mouth, which puts its centre up to two rows off the band's centre, so 20 um is
+# allowed, about 5% of the run from either mouth to the register.
+if {$south_pairs >= 2 && $mux_bits} {
+    set band_centre [expr {($south_uy + $north_ly) / 2.0}]
+    set offset [expr {($mux_ly + $mux_uy) / 2.0 - $band_centre}]
+    if {abs($offset) > 20.0} {
+        fail registers [format "the mux register is centred %.1f um from the middle band's centre at %.1f um, not within 20 um" \
+            $offset $band_centre]
+    } else {
+        pass registers [format "the mux register is centred %.1f um from the middle band's centre" $offset]
+    }
 }
 
 # Keep-outs
@@ -290,7 +357,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set gap_blockages 0
+set gap_blockages {}
 set gap_rows 0
 foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
@@ -298,7 +365,7 @@ foreach blockage [$block getBlockages] {
             || [um [$keep getDX]] > $gap + $gcell} {
         continue
     }
-    incr gap_blockages
+    lappend gap_blockages $keep
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax] && [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
@@ -306,12 +373,40 @@ foreach blockage [$block getBlockages] {
         }
     }
 }
+
+# Block each column gap and its mouth
+# A gap's blockage spans it from the block's outer core edge and reaches the mouth's
+# depth into the middle band.
+set open_gaps {}
+foreach entry $column_gaps {
+    lassign $entry side west_ux east_lx
+    if {$side eq "north"} {
+        set want_ly [expr {$north_ly - $mouth}]
+        set want_uy $north_uy
+    } else {
+        set want_ly $south_ly
+        set want_uy [expr {$south_uy + $mouth}]
+    }
+    set found 0
+    foreach keep $gap_blockages {
+        if {abs([um [$keep xMin]] - [um $west_ux]) < 0.01 && abs([um [$keep xMax]] - [um $east_lx]) < 0.01
+                && abs([um [$keep yMin]] - $want_ly) < 0.01 && abs([um [$keep yMax]] - $want_uy) < 0.01} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        lappend open_gaps [format "%s gap at %.2f to %.2f um" $side [um $west_ux] [um $east_lx]]
+    }
+}
 if {$rows_near || $cells_near} {
     fail keepouts "$rows_near rows and $cells_near cells inside the $halo um halo of a macro"
-} elseif {$gap_blockages != 1 || $gap_rows} {
-    fail keepouts "$gap_blockages hard blockages over the column gap, not 1, with $gap_rows rows under them"
+} elseif {[llength $gap_blockages] != [llength $column_gaps] || $gap_rows} {
+    fail keepouts "[llength $gap_blockages] hard blockages over the column gaps, not [llength $column_gaps], with $gap_rows rows under them"
+} elseif {[llength $open_gaps]} {
+    fail keepouts "no hard blockage with the $mouth um mouth over the [join $open_gaps { and the }]"
 } else {
-    pass keepouts "no row or cell within $halo um of a macro, the column gap blocked and free of rows"
+    set gaps_text [expr {[llength $column_gaps] == 1 ? "the column gap" : "[llength $column_gaps] column gaps"}]
+    pass keepouts "no row or cell within $halo um of a macro, $gaps_text blocked with the $mouth um mouth and free of rows"
 }
 
 # Read the pin order
@@ -572,7 +667,7 @@ if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengt
     incr chain_faults
 }
 if {!$chain_faults} {
-    pass chains "[llength $lengths] chains hold every scan flop, 0 to 6 on clk ($clock_lengths), $apb_chain on pclk"
+    pass chains "[llength $lengths] chains hold every scan flop, [lindex $clock_chains 0] to [lindex $clock_chains end] on clk ($clock_lengths), $apb_chain on pclk"
 }
 
 # Scan enable tree
@@ -591,6 +686,64 @@ if {$enabled != [dict size $scan_flops]} {
     fail scan_en "the scan_en port drives $port_fanout loads with no buffer tree"
 } else {
     pass scan_en "scan_en reaches every scan flop through a buffer tree, the port drives $port_fanout loads"
+}
+
+# Port buffers beside their pins
+# Every signal port but the clocks meets one buffer of its own. The core lies 10.08 um
+# inside the die on the west and east edges and 11.34 um on the north edge, so a buffer
+# in the row next to its pin is about 10 um from it. The bound of 20 um leaves room for
+# neighbours sharing a row, and 20 um of wire adds about 3.7 fF, 5% of the smallest port
+# wire load (73 fF on the west and east edges).
+set clock_ports [lsort -unique [lsearch -all -inline -not -exact [dict values $scan_flops] ""]]
+set port_bound 20.0
+set buffered 0
+set unused {}
+set worst 0.0
+set worst_port ""
+set port_faults 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
+        continue
+    }
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+        lappend unused $name
+        continue
+    }
+    set iterms [$net getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1
+            || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        fail port_buffers "$name meets [llength $iterms] cells and [llength [$net getBTerms]] ports, not one buffer"
+        incr port_faults
+        continue
+    }
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+    set distance [um [expr {hypot($dx, $dy)}]]
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_port $name
+    }
+    if {$distance > $port_bound} {
+        fail port_buffers [format "%s meets its buffer %s %.1f um from its pin, over %.0f um" \
+            $name [$inst getName] $distance $port_bound]
+        incr port_faults
+    }
+    incr buffered
+}
+puts [format "check: port buffers, the farthest %.1f um from its pin (%s)" $worst $worst_port]
+if {[llength $unused]} {
+    puts "check: [llength $unused] ports meet no cell and have no buffer: [join $unused {, }]"
+}
+if {!$buffered} {
+    fail port_buffers "no buffered port found"
+} elseif {!$port_faults} {
+    pass port_buffers [format "%d ports meet one buffer each within %.1f um of the pin, clocks %s left to the chip's tree" \
+        $buffered $worst [join $clock_ports { and }]]
 }
 
 # Routing layers and grid
