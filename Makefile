@@ -619,7 +619,7 @@ $(PICTURES)/layout.png: $(RESULTS)/6_final.gds.done flow/picture.tcl
 
 $(PICTURES)/floorplan.png: $(RESULTS)/6_final.gds.done scripts/floorplan_picture.py
 	@python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEFS) $(MACRO_LEF) \
-	    --output $@ --title "Sampit-SBT floorplan by unit" --note "Drawn from 6_final.def"
+	    --output $@ --title "Sampit-SBT $(LEVEL) floorplan by unit" --note "Drawn from 6_final.def"
 
 clean:
 	rm -rf $(BUILD)/*

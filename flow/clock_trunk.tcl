@@ -43,8 +43,10 @@ set root [lindex $buffers 0]
 set root_pin [get_pins -of_objects [get_cells [get_full_name $root]] -filter "direction == output"]
 
 # Route the trunk at double width and spacing
+# The new nets are marked as clock nets, so that they keep to the clock layers.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
+    [$block findNet $net] setSigType CLOCK
     assign_ndr -ndr clock_trunk -net $net
 }
 puts "clock_trunk: [llength $trunk_nets] trunk nets at double width and spacing"

@@ -24,7 +24,7 @@ CHANNEL_COLORS = ["#0072b2", "#009e73", "#d55e00", "#56b4e9", "#117733"]
 
 # Cells that the flow added
 NEUTRAL = [
-    ("clock", "clock tree buffers", "#3a3a3a", r"(clkbuf_|clock_align\d)"),
+    ("clock", "clock tree buffers", "#3a3a3a", r"(clkbuf_|clock_align\d|clock_trunk\d)"),
     ("repair", "repair buffers", "#a0a0a0",
      r"(rebuffer|fanout|hold|load_slew|input|output|port_buffer|max_cap|split|repeater|wire)\d+$"),
     ("physical", "fill and antenna cells", "#e6e6e6", r"(FILLER_|ANTENNA_|TAP_|PHY_)"),
