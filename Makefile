@@ -50,12 +50,12 @@ all: synth-trial place groute check-floorplan
 # Both levels run side by side, each on half the cores, and every target runs even
 # after a failure, so that one run lists every miss. The bench, RTL and checks that do
 # not depend on the layout are shared, so each of those runs at one level only:
-# mutants at sbt and coverage at sbt4.
+# mutants at sbt and coverage at sbt4, and the own checks split so that both levels
+# take about as long.
 CI_TARGETS = kit synth floorplan place groute check-floorplan check-floorplan-bad equivalence early \
     signoff-quick test supply-check
-CI_TARGETS_sbt = withdrawn-test history-latency history-latency-bad \
-    history-figure-bad em-check-bad
-CI_TARGETS_sbt4 = xprop-reset xprop-reset-bad
+CI_TARGETS_sbt = withdrawn-test history-figure-bad em-check-bad
+CI_TARGETS_sbt4 = history-latency history-latency-bad xprop-reset xprop-reset-bad
 CI_QUICK_sbt = lock,design,bench,mutants
 CI_QUICK_sbt4 = lock,design,bench,coverage
 CI_THREADS = 7
