@@ -91,3 +91,29 @@ C5    Power rested on an empty history with the reads added     Medium    Power 
       macro's read energy as if its enable and read pins                  macro.
       were independent.
 ====  ========================================================  ========  ========================================================  =============================================
+
+Four-channel derivative review
+------------------------------
+
+The plan of the four-channel derivative was read against the requirements, the
+plan and the released block as built.
+
+====  ========================================================  ========  ========================================================  =============================================
+ID    Failing case                                              Severity  Fix                                                       Covered by
+====  ========================================================  ========  ========================================================  =============================================
+D1    The released outline goal (3,581,154 um2) would carry     High      The derivative's outline is fixed at its first            Trial synthesis at four channels with the
+      over, and the four-channel die of about 4.59 mm2 could              synthesis and given as a goal in its own sign-off         outline (runs/sbt4_first_pass.rst), sign-off
+      never pass it.                                                      configuration (die_area_um2 at most 4,589,939).           ``goals`` at ``sbt4``
+D2    A cell setting of twice 66,000 would let sign-off accept  Medium    The derivative keeps the cell setting of 62,000. The      Sign-off ``size`` at ``sbt4``
+      198,000 cells.                                                      planned size of about 66,000 cells is a document figure.
+D3    The flow scripts stop at six banks, and one outline,      High      Per-level settings (flow/sbt.mk, flow/sbt4.mk) and build  Floorplan and scan check, supply check and
+      results folder and supply file serve one level, so the              folders. Banks, pairs and blocks are found by query for   global route judge at both levels in CI;
+      levels overwrite each other and the derivative's east               any even count. Both column gaps keep the cell-free       ``make signoff`` at both levels
+      straps and top row stay unfed.                                      mouth. Each level has its own supply file.
+D4    The sign-off design file names ``sbt_top`` with no        High      One design file a level (design.json, designs/sbt4.json)  Sign-off ``bench``, ``coverage``, ``mutants``,
+      parameter and the model fixes three channels, so bench,             whose define ``SBT_CHANNELS`` sets the top's default      ``equiv`` and ``gatesim`` at ``sbt4``, where
+      mutants and proof would run at three channels against               channel count and the model's.                            ``test=registers`` reads four channels from
+      an eight-macro netlist.                                                                                                       the ID register
+D5    At about 82 mW a TopMetal2 strap fed from one end drops   Low       The integration notes of the derivative state that its    Supply check and sign-off ``ir`` at ``sbt4``;
+      about 11.8 mV of the chip's 12 mV share.                            straps are fed from both ends (about 2.9 mV).             integration notes
+====  ========================================================  ========  ========================================================  =============================================

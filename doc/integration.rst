@@ -551,25 +551,75 @@ select of four channels with the two missing banks of the south block reading
 0, and synthesis reduces it. At four channels both blocks hold four banks and
 the select is 8:1. The read latency is four cycles at either count.
 
-The channel count is set by the parameter ``CHANNELS``, which the Makefile
-passes to every step. The specification takes the count whose synthesized
-area comes nearest its planned 1.7 mm2, and trial synthesis put three
-channels at 1.71 mm2 and four at 2.20 mm2 (run record Trial synthesis at 3, 4
-and 5 channels). A four-channel build changes the following:
+The channel count comes from the define ``SBT_CHANNELS`` of each level's
+design file, which sets the default of ``sbt_top``'s parameter ``CHANNELS`` and
+the model's count. The released block, level ``sbt``, has three channels. The
+four-channel derivative, level ``sbt4``, is built from the same checkout with
+``LEVEL=sbt4`` on every make command, and its results lie in ``build/sbt4``.
+The ports and the pin order are the same at both levels.
 
-* ``CHANNELS`` becomes 4, and the block holds eight macros, eight arms and a
-  record queue of eight.
-* The outline is sized again from synthesis at 52% starting utilization and
-  1.5:1. With the trial's 1,141,048 um2 of cells with scan flops and eight
-  macros, the core comes to about 2,600 x 1,730 um.
-* Its 65,731 cells in trial synthesis are over the specification's ceiling
-  of 62,000, and the larger outline is over its outline goal, so the
-  specification must change first.
-* Trial synthesis (``make synth-trial``) and the floorplan must be run again.
-  The macro placement and the floorplan and clock checks are written for
-  banks 0 to 5, and the south block becomes two facing pairs like the north
-  block.
-* The supply feed points are written again by ``make supply`` for the new
-  outline, and every figure in this guide is measured again.
+Four-channel derivative
+-----------------------
 
-The ports and the pin order do not change.
+The derivative is not signed off yet. Its first full pass, the views and a
+whole sign-off run, is described in run record Four-channel derivative, first
+pass, and the figures below come from it. Build its views with ``make gds
+views LEVEL=sbt4`` and check them with ``make views-check LEVEL=sbt4``. They
+have the file names of ``sbt``.
+
+==============================  ======================  ======================
+Item                            ``sbt``                 ``sbt4``
+==============================  ======================  ======================
+Channels, macros, history mux   3, 6, 6:1               4, 8, 8:1
+Die, um                         2,310.72 x 1,549.80     2,616.96 x 1,753.92
+Record queue                    6 records               8 records
+==============================  ======================  ======================
+
+The pins keep their order and pitch and stay on the same edges. The west pins
+sit at mid-height and the north pins start at the west end, as for ``sbt``,
+so their positions move with the larger die. Read them from the LEF.
+
+Supply straps
+~~~~~~~~~~~~~
+
+Lay the chip's TopMetal2 straps over the derivative as over ``sbt``, at a
+pitch of 151.2 um for each net from 37.8 um above the core, and feed each
+strap from both ends. signoff/sbt4.supply.toml holds the derivative's feed
+points. At about 79.3 mW each of the 11 VDD straps carries about
+6.0 mA, drawn evenly over the 2,597 um width at 1.45 mOhm/um. Fed
+from one end, a strap then drops I R L / 2 = 11.3 mV at its far end,
+nearly all of the chip's 12 mV share. Fed from both ends it drops I R L / 8 =
+2.8 mV at its middle.
+
+Clocks
+~~~~~~
+
+The derivative's ``clk`` enters through a trunk of two sg13g2_buf_16 along the
+middle band, and the tree below the root at the core's centre is balanced by
+the tree builder. The insertion that you balance your tree against is:
+
+========  ===============  =========  ========  ======================================
+Corner    Insertion, ns    Skew, ns   Sinks     Bank read registers after A_CLK, ns
+========  ===============  =========  ========  ======================================
+slow      1.471 to 1.893   0.422      9,063     0.143 to 0.284
+typ       0.962 to 1.231   0.269      9,063     0.067 to 0.185
+fast      0.672 to 0.848   0.177      9,063     0.023 to 0.121
+========  ===============  =========  ========  ======================================
+
+The figures are the flow's clock check (``make clock-tree LEVEL=sbt4``) on the
+first pass at commit ad1cbf3, with the late derate, over every register and
+macro clock pin. Sign-off reads a mean latency of 1.767 ns and a skew of
+0.279 ns at the slow corner. The same layout built with three other placement
+seeds kept its latest pin between 1.764 and 1.916 ns at the slow corner.
+
+Open points
+~~~~~~~~~~~
+
+* The whole sign-off run of the first pass failed only its record check,
+  because the derivative's figures are not yet recorded. Its closure records
+  them.
+* Hold at the fast corner is met by 0.040 ns, against 0.091 ns at ``sbt``.
+* Bank 2's read registers come 0.284 ns after its ``A_CLK`` at the slow
+  corner, close to the 0.3 ns bound.
+* Re-run the port drive and load figures of section Port drive and load on the
+  derivative's layout before you rely on them there.

@@ -383,3 +383,46 @@ The clock enters at mid-height on the west edge. Insertion delay must stay
 within 2.7 ns and skew within 0.6 ns at the slow corner over every register
 and macro clock pin, because both neighbors' trees are balanced to that
 insertion delay.
+
+Four-channel derivative
+-----------------------
+
+The derivative, level ``sbt4``, is the same RTL at ``CHANNELS`` = 4, with the
+ports, pin order, clocks, modes and budgets of ``sbt``. It has eight arms, two
+mixers and eight history banks, and its history select is 8:1. The record
+queue holds eight records. Each channel still writes one entry and reads 256 a
+dump, so the voter takes 1,024 read cycles of the 2,048 of a dump, the last
+read address leaves at dump cycle 1,063 and channel 3's record enters the
+queue at 1,080. The first synthesis at four channels gave 65,638 cells, 9,775
+flops and 2.20 mm2 with the macros (runs/sbt4_first_pass.rst), so the planned
+size of the derivative is corrected to about 66,000 cells. The cell ceiling
+of the specification stays at 62,000, which sign-off allows 1.5 times.
+
+The outline follows from that synthesis by the rule above: a core of 2,596.80
+x 1,731.24 um and a die of 2,616.96 x 1,753.92 um (4,589,938 um2). It was
+fixed at that synthesis, because the RTL was already frozen.
+
+The macros form two blocks of four. Channels 0 and 1 (banks 0 to 3) form the
+north block against the north edge and channels 2 and 3 (banks 4 to 7) the
+south block against the south edge, each two facing pairs side by side. The
+south block mirrors the north one: its outer row is MX on the south edge and
+its inner row R0. Both blocks start 500 um from the west edge, and their
+column gaps, 72 um wide, lie one above the other. Each gap carries its block's
+read, write and address wires to the middle band, about 800 um high, and keeps
+30 um of its mouth on the band free of cells. The 64-bit mux register sits
+halfway between the two mouths under the gaps, so the 2:1 select between the
+blocks sees read buses of equal length. The read path keeps its five edges
+and four cycles.
+
+The clock enters at mid-height on the west edge. Two sg13g2_buf_16 carry it
+east along the middle band, one beside the pin and the root at the core's
+centre, on wires of double width and spacing. Every clock net above the
+sinks' own nets routes on Metal4 and Metal5, and the tree builder balances all
+leaves below the root, clock gates included, with a buffer at least every
+900 um. The limits on insertion, skew and the bank read registers' offset are
+those of ``sbt``.
+
+The power grid is that of ``sbt`` over the larger core. At about 82 mW the
+chip's TopMetal2 straps carry about 6.2 mA each across the 2,597 um width, so
+the straps over the derivative must be fed from both ends (integration
+notes).

@@ -34,3 +34,12 @@ cl1,signoff,0.932,,0.070,,0,991236,54.1,"closure dry run at 8695bd7, SIGNOFF PAS
 m30,place,0.616,0.000,-0.605,0,,,,"cell-free mouth under the column gap 30 um, judge passes with 3 edges over outside the channels"
 cl2,signoff,0.721,,0.091,,0,990084,54.1,"closure run at b6230ec in a second checkout, SIGNOFF PASS, 61.79 mW, VDD 0.160% VSS 0.109%, lock not compared there"
 rel,signoff,0.721,,0.091,,0,990084,54.1,"release run at b6230ec in the project checkout, --release, lock and record compared, SIGNOFF PASS with 30 checks, main DRC rules only"
+synth4,synth,,,,,,999420,,"sbt4 first synthesis at four channels on the frozen RTL, 65,638 cells, 9,775 flops, outline 2,616.96 x 1,753.92 um fixed here"
+fp4-g60,place,0.407,0.000,-0.353,2,,,,"sbt4 floorplan, column gaps 64.8 um, judge fails with 2 edges in the north gap where it meets the pin channel"
+fp4-g72,place,0.620,0.000,-0.299,0,,,,"sbt4 column gaps widened to 72 um, judge passes, 8 edges over in the west region's logic"
+pb4,place,0.571,0.000,-0.308,0,,,,"sbt4 port buffers locked beside their pins, farthest 14.7 um"
+ct4-none,route,,,,,,,,"sbt4 tree builder alone from the west pin, buffer every 300 um: insertion 2.254-2.698 ns, skew 0.443 ns on the final layout"
+ct4-taps,cts,,,,,,,,"sbt4 trunk to four taps with separate trees: insertion 1.516-3.524 ns, skew 2.008 ns after the tree, clock check fails"
+ct4-chain,route,,,,,,,,"sbt4 trunk of four buffers to the centre, buffer every 300 um: 2.648-3.165 ns, check fails"
+ct4-900,route,,,,,,,,"sbt4 trunk of two buffers, pin and centre, tree buffer every 900 um: 1.471-1.893 ns, skew 0.422 ns; seeds 2 to 4 reach 1.764 to 1.916 ns"
+fp4,signoff,0.771,,0.040,,0,1228410,54.0,"sbt4 first full pass at ad1cbf3 in a second checkout, SIGNOFF FAIL with 29 passed and the record failed (no sbt4 row), 79.34 mW, VDD 0.167% VSS 0.139%, every own check passes"
