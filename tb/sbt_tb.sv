@@ -1535,6 +1535,19 @@ module sbt_tb;
         fail($sformatf("with gaps %s, without %s", record_text(received[r].data), record_text(first_pass[r])));
     note($sformatf("%0d records equal with and without gaps, %0d samples dropped for spacing", received.size(),
                    overrun_driven - overrun_start));
+
+    // Hold smp_valid high until OVERRUN saturates, then past it
+    // Three edges in four drop a sample, so 65,535 drops take about 87,400 cycles.
+    feed_mode = FEED_HOLD;
+    note("smp_valid held high until OVERRUN saturates");
+    while (model.overrun != 16'hFFFF) idle_cycles(1024);
+    read_expect(ADDR_OVERRUN, 32'hFFFF, "OVERRUN at saturation");
+    idle_cycles(4096);
+    feed_mode = FEED_FULL;
+    read_expect(ADDR_OVERRUN, 32'hFFFF, "OVERRUN held at saturation");
+    if (overrun_driven - overrun_start < 32'hFFFF + 3000) fail("too few samples dropped past saturation");
+    note($sformatf("OVERRUN held at 0xFFFF after %0d dropped samples", overrun_driven - overrun_start));
+    records_drained();
     finish_pass();
   endtask
 
@@ -1880,7 +1893,7 @@ module sbt_tb;
     apb_result_t normal;
     apb_result_t r2;
     bit [31:0] value, mirror;
-    int outcome[3] = '{0, 0, 0};
+    int outcome[2] = '{0, 0};
     two_tones(0.0777, -0.1111, 700.0, 3);
     bring_up(FEED_FULL);
     apb_access(1, ADDR_VOTE_T, 32'h1, normal);
@@ -1908,12 +1921,14 @@ module sbt_tb;
       if (r2.err) fail($sformatf("read of 0x%03h after the core-reset flag cleared ended PSLVERR", addr));
       if (offset < 8.0 && !r.err) fail("write that the core cannot have taken before the reset ended OKAY");
 
-      // PSLVERR never applies the word; OKAY applies it or is cleared by the reset that STATUS reports
+      // Check the word is gone either way
+      // PSLVERR never applies the word, and a word that ended OKAY was taken before the reset,
+      // which then cleared it with the rest of the core.
       if (r.err && mirror != config_reset_value(addr))
         fail($sformatf("write ended PSLVERR but the mirror shows 0x%08h", mirror));
-      if (!r.err && mirror != written && mirror != config_reset_value(addr))
-        fail($sformatf("write of 0x%08h ended OKAY but the mirror shows 0x%08h", written, mirror));
-      outcome[r.err ? 0 : (mirror == written) ? 1 : 2]++;
+      if (!r.err && mirror != config_reset_value(addr))
+        fail($sformatf("write of 0x%08h ended OKAY before a core reset but the mirror shows 0x%08h", written, mirror));
+      outcome[r.err ? 0 : 1]++;
       note($sformatf("reset %0.1f ns after setup, %0.1f ns wide: %s after %0d wait states, mirror 0x%08h",
                      offset, width, r.err ? "PSLVERR" : "OKAY", r.waits, mirror));
 
@@ -1923,9 +1938,9 @@ module sbt_tb;
       if (value != mirror) fail($sformatf("mirror 0x%08h before presetn, core holds 0x%08h", mirror, value));
       apb_write(ADDR_STATUS, 32'h2);
     end
-    note($sformatf("outcomes: %0d PSLVERR, %0d OKAY and applied, %0d OKAY and cleared by the reset",
-                   outcome[0], outcome[1], outcome[2]));
+    note($sformatf("outcomes: %0d PSLVERR, %0d OKAY and cleared by the reset", outcome[0], outcome[1]));
     if (outcome[0] == 0) fail("no write was withdrawn by the core reset");
+    if (outcome[1] == 0) fail("no write ended OKAY before the core reset cleared it");
 
     // Traffic afterwards on whatever the core holds
     core_reset_pulse(2.2);
