@@ -123,12 +123,13 @@ reference build with cells read from the typical Liberty, and not on the final
 netlist. Sign-off's gate simulation repeats each run on two netlists from four
 starts, so the longer run adds about 20 minutes of processor time to it.
 
-Still not covered: saturation of ``DROPS`` and ``OVERRUN``, and an OKAY write
-that a short core reset leaves applied. The candidates other than 4 rest on
-two facts that the specification states in its Voter section: only the
-entries that take part are read, and the read path holds the last entry read
-between reads. If the RTL broke either, the specified latency would still be
-measured correctly, but a wrong one could be left undecided rather than named.
+Still not covered: saturation of ``DROPS``, which no affordable run reaches.
+``OVERRUN`` saturation and the OKAY write are now tested (section Mutant
+survivors at both levels). The candidates other than 4 rest on two facts that
+the specification states in its Voter section: only the entries that take part
+are read, and the read path holds the last entry read between reads. If the
+RTL broke either, the specified latency would still be measured correctly, but
+a wrong one could be left undecided rather than named.
 
 Random start in the simulator
 -----------------------------
@@ -149,3 +150,201 @@ Verilator's RTL bench from six random starts (``+verilator+rand+reset+2``)
 and sign-off's gate simulation from three random starts and all ones pass.
 Opening the clock gates during a core reset would remove the dependence on
 the edge, and is listed here as a change to consider at the next RTL release.
+
+Mutant survivors at both levels
+-------------------------------
+
+The mutants check was run at three channels (``signoff/sbt.toml``) and at four
+(``signoff/sbt4.toml``), each on the default draw and with ``--seed 2``, as
+``signoff run CONFIG --only design,bench,mutants -j 4``. Both levels run the
+same bench, built with ``SBT_CHANNELS`` from the level's design file. The
+default draw left the drop counter, carry register and bank read enable
+survivors at both levels. Two runs now check more (``gaps`` and
+``short_reset``), and every survivor was traced to its cause. No run that fits
+the bench's time can show a drawn survivor at a port. The four-channel mutant
+7 of the second draw is the one exception, and the bench already catches it in
+the form that its report gives. The counts did not move.
+
+``OVERRUN`` saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+After its comparison the ``gaps`` run now holds ``smp_valid`` high, with every
+channel enabled, until the model's overrun count reaches 0xFFFF. It reads
+``OVERRUN`` there and again 4,096 cycles later and fails unless both reads
+show 0xFFFF. Three edges in four drop a sample, so the count saturates after
+about 87,400 cycles, and the run ends after 69,274 dropped samples at three
+channels (69,271 at four). The run's status polls compare every ``OVERRUN``
+read with the model on the way, and the run takes about 1 s longer.
+
+Two changes to a copy of ``rtl/sbt_sample_in.sv`` make it fail at both levels,
+where the bench before this change passed the first::
+
+    saturation compare with bit 6 of the count stuck at 1
+    BENCH FAIL gaps: read 0x014: status 0x0000ffbf, model held 0x0000ffcb@932870.6 ...
+    saturation compare removed
+    BENCH FAIL gaps: read 0x014: status 0x00000010, model held 0x0000ffed@933270.8 ...
+
+OKAY write and a short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface description (section Where requests meet) allows two outcomes
+for a core write that a core reset meets. The write ends PSLVERR with no
+effect, or it ends OKAY because the core took it before the reset, and the
+reset then clears the word, sets ``CORE_WAS_RESET`` and leaves the mirror at
+the reset value. The ``short_reset`` run also accepted an OKAY that left the
+written value in the mirror, which is no outcome of the specification. That is
+now a failure, and the run also fails unless at least one of its 12 writes
+ends OKAY and cleared. At both levels, in Verilator and in the four-state
+simulator, 6 writes end PSLVERR and 6 end OKAY and cleared (resets 67.3 to
+120.8 ns after the setup phase).
+
+A copy of the APB side that keeps the mirror of a word acknowledged before the
+reset fails the new check, and a copy of the bench whose resets all fall within
+22 ns of the setup phase fails the count::
+
+    BENCH FAIL short_reset: write of 0xa5c30006 ended OKAY before a core reset but the mirror shows 0xa5c30006
+    BENCH FAIL short_reset: no write ended OKAY before the core reset cleared it
+
+NCO carry register
+~~~~~~~~~~~~~~~~~~
+
+Mutant 90 loads ``phase_carry`` at every clocked edge without a sample
+(``advance`` low) and holds it at a sample's edge. The carry is used only at
+the edge after a sample, where ``phase_high`` adds it into the high half. The
+mutant then adds the carry of the low halves as they stood one edge before the
+sample, where the design adds it as they stood at the sample. The two differ
+only if ``phase[24:0]`` or ``frequency[24:0]`` changed at the edge before a
+sample, or if the channel clock did not run there, and neither can happen:
+
+* The sample input accepts a sample only after three edges without one, so the
+  edge before a sample takes no sample and no dump step. ``dump_event`` is the
+  last sample of a dump itself, so that edge takes no predict and no channel
+  start either, and nothing else writes the low halves.
+* ``chan_active`` changes only at the edge that ends dump cycle 0, which is a
+  sample's edge, so it is the same at the edge before a sample and the channel
+  clock runs there.
+* A core reset clears ``sample_valid`` and ``chan_active`` at once, and the
+  channel takes no sample again until a channel start has cleared its NCO.
+
+Gaps, early and held ``smp_valid``, predicts at any dump, channels enabled or
+disabled mid-dump and core resets only lengthen the stretches of edges without
+a sample, and the bench already drives each of them (``gaps``, ``predict``,
+``enable``, ``core_reset``). No input sequence brings the mutant to a port.
+Applied to every channel in a copy of the RTL, it passes all 12 runs at both
+levels, and it stays as a survivor that no test can catch.
+
+Bank read enable
+~~~~~~~~~~~~~~~~
+
+Mutant 102 at three channels and 107 at four stick the bank compare of one
+bank at 1, so that bank's macro is read, and its bank read register clocked,
+at every read of any bank. The voter takes ``read_data`` only at the fourth
+edge after a valid read (``read_pending``). For a read of bank k loaded into
+the voter's address register at edge e, both designs load bank k's register at
+e + 2 with the same word, and the mux register takes it at e + 3. The extra
+reads only fill the stuck bank's register with words of other rows, and that
+register is selected again only after a read of its own bank has loaded it
+afresh, because the voter holds its address between reads. Writes (dump cycle
+24 + c) never meet reads (from dump cycle 40), so the extra enable never
+reaches a write. ``read_data`` is the same at every edge, and only the macros'
+read energy grows. With every bank's compare stuck at 1 in a copy of the RTL,
+all 12 runs pass at both levels.
+
+``DROPS`` saturation
+~~~~~~~~~~~~~~~~~~~~
+
+Mutant 15 sticks bit 6 of the count at 1 in the saturation compare, which
+stops ``DROPS`` at 0xFFBF, 65,471 drops. A channel sends at most one record a
+dump, a dump takes at least 2,048 cycles and only a core reset clears the
+count, so the first difference needs at least 134.1 million cycles with
+``rec_ready`` low. The ``history`` run covers 2,180,344 cycles in 10.5 to
+18.2 s in Verilator, so such a run would take 11 to 19 minutes, against 40 s
+for all twelve runs. It stays as a survivor. Applied to every channel in a
+copy of the RTL, the change passes all 12 runs at both levels.
+
+Second draw
+~~~~~~~~~~~
+
+The draw ``--seed 2`` leaves these survivors at the two levels:
+
+==========  ======================================================  ============================================================
+Level       Mutant                                                  Reason it stays
+==========  ======================================================  ============================================================
+sbt         7: fill count compared with bit 2 stuck at 0            acts only at a count of 1,028, which the count never reaches
+both        10: ``clk`` inverted at mixer 0's clock gate cell       see below
+sbt         15: mixer 1 kept running while channel 2 is idle        see below
+both        28: settle wait after an APB reset, bit 1 stuck at 1    see below
+sbt4        7: mixer 1 phase register of slot 3, bit 11 inverted    see below
+==========  ======================================================  ============================================================
+
+With its clock inverted, every register of mixer 0 takes, half a cycle early,
+the value that it would take at the next rising edge, because nothing changes
+between rising edges in zero-delay simulation. The mixes reach the channels
+one edge earlier. The integrators restart after the last mix of each dump, and
+their prompts are read from dump cycle 16 on, so they are the same. Only the
+prompt register of a channel that starts at that dump event can differ, and it
+is written again before it is used. The half-cycle paths would show in the
+layout's timing, not in the bench.
+
+Mixer 1 stops one edge after it takes the last sample of a dump, with that
+sample part-processed. When channel 2 starts again, the stopped mixer hands it
+the rest of that sample and the running one hands it the sample of the dump
+event. In both cases each arm's last stale mix is the last of a dump, so the
+integrator restarts from zero at the channel's first sample. Only power
+changes.
+
+The shorter settle wait raises the first snapshot request 4 ``pclk`` edges
+after the APB reset synchronizer releases, where the design waits 8, so at
+least 100 ns after ``presetn`` falls. The acknowledge of a request cut by the
+reset has fallen within three ``clk`` edges of ``presetn`` falling and has left
+the APB side's synchronizer two ``pclk`` edges later, 66 ns at most. At the
+specified clocks in zero-delay simulation the wait never matters, and only
+longer synchronizer delays in silicon would show the mutant.
+
+The four-channel mutant 7 inverts the phase index bit 11 of channel 3's lower
+arm in mixer 1, which negates its mixes and so its vote. Applied to a copy of
+the RTL as the report describes it, the change fails 10 of the 12 runs at four
+channels, the first at channel 3's first record in ``workload``. The sign-off
+command's own bench for that run, started with ``+signoff_mutant=7``, passes,
+so the mutant that the command applies is not the change that its report
+names. It is left as a question on the command, not on the bench.
+
+Results
+~~~~~~~
+
+Each run below is ``signoff run CONFIG --only design,bench,mutants -j 4``
+with the draw given, before and after the bench changes. Caught counts are
+main and control mutants:
+
+=====  =========  ==================  ==================  ===================
+Level  Draw       Before              After               Survivors after
+=====  =========  ==================  ==================  ===================
+sbt    default    29 of 30, 18 of 20  29 of 30, 18 of 20  15, 90, 102
+sbt    seed 2     26 of 30, 20 of 20  26 of 30, 20 of 20  7, 10, 15, 28
+sbt4   default    29 of 30, 18 of 20  29 of 30, 18 of 20  15, 90, 107
+sbt4   seed 2     27 of 30, 20 of 20  27 of 30, 20 of 20  7, 10, 28
+=====  =========  ==================  ==================  ===================
+
+Every run ended ``PASS  mutants  2 of 2 items passed``, with the bars at 26
+of 30 and 14 of 20. One line from each default draw after the change::
+
+    sbt:  survivor 90 (control): rtl/sbt_nco.sv:115: g_channel[0].u_channel.u_nco.advance inverted
+          as the condition of 'phase_carry[arm] <= phase_low_sum[arm][25];'
+    sbt4: survivor 107 (control): rtl/sbt_history.sv:47: 'read_bank == BANK_BITS'(b)' stuck at 1,
+          in the logic of u_history.bank_read
+
+The 12 runs were timed one at a time in Verilator, built as ``make bench``
+builds them, on a machine shared with other work, where ``history`` alone
+varied between 10.5 and 18.2 s. Two rounds gave:
+
+=====  ===============  ===============  ===========  ==========
+Level  All runs before  All runs after   gaps before  gaps after
+=====  ===============  ===============  ===========  ==========
+sbt    12.9 and 14.4 s  14.0 and 16.3 s  0.2 s        1.2 s
+sbt4   16.4 and 18.1 s  19.4 and 22.4 s  0.3 s        1.6 s
+=====  ===============  ===============  ===========  ==========
+
+All 12 runs also pass at both levels in the four-state simulator, in 9.1 s
+together at three channels and 9.2 s at four. ``signoff run signoff/sbt4.toml
+--only design,bench,coverage -j 4`` with the new bench reaches 100% of lines
+(620) and of branches (258).
