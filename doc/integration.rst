@@ -9,9 +9,15 @@ Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
 the chip. This guide gives what you need to place the block, feed it, clock
 it, test it and time it.
 
-The figures in this guide come from the closure run, which built the current
-layout from an empty build folder and signed it off (run record Closure run),
-unless another run record is named beside them.
+The figures in this guide come from the closure run of release 1.0, which
+built its layout from an empty build folder and signed it off (run record
+Closure run), unless another run record is named beside them. The block has
+since been signed off again with every port buffer locked beside its pin,
+which gave another placement and moved the figures a little (run record
+Released level after the derivative's changes). Where the two differ, take
+that record's figures. A port's input wire inside the block now ends at a
+buffer within 14.7 um of its pin, so the 0.257 pF of ``apb_psel`` below no
+longer applies.
 
 Views
 -----

@@ -43,3 +43,5 @@ ct4-taps,cts,,,,,,,,"sbt4 trunk to four taps with separate trees: insertion 1.51
 ct4-chain,route,,,,,,,,"sbt4 trunk of four buffers to the centre, buffer every 300 um: 2.648-3.165 ns, check fails"
 ct4-900,route,,,,,,,,"sbt4 trunk of two buffers, pin and centre, tree buffer every 900 um: 1.471-1.893 ns, skew 0.422 ns; seeds 2 to 4 reach 1.764 to 1.916 ns"
 fp4,signoff,0.771,,0.040,,0,1228410,54.0,"sbt4 first full pass at ad1cbf3 in a second checkout, SIGNOFF FAIL with 29 passed and the record failed (no sbt4 row), 79.34 mW, VDD 0.167% VSS 0.139%, every own check passes"
+sb-dry,signoff,1.008,,0.077,,0,990309,54.1,"sbt at 65e9dc1 in a second checkout, port buffers at their pins; SIGNOFF FAIL on the record alone (setup moved from +0.721 ns), every own check passes"
+sb-rec,signoff,1.008,,0.077,,0,990309,54.1,"sbt make signoff-record at 6353d52 in a second checkout, DEF identical to the dry run, SIGNOFF PASS with 29 checks, 62.98 mW, VDD 0.154% VSS 0.112%"
