@@ -567,9 +567,9 @@ The ports and the pin order are the same at both levels.
 Four-channel derivative
 -----------------------
 
-The derivative is not signed off yet. Its first full pass, the views and a
-whole sign-off run, is described in run record Four-channel derivative, first
-pass, and the figures below come from it. Build its views with ``make gds
+The derivative is not signed off yet. Its first full pass, the views and two
+whole sign-off runs, is described in run record Four-channel derivative, first
+pass, and the figures below come from its second run. Build its views with ``make gds
 views LEVEL=sbt4`` and check them with ``make views-check LEVEL=sbt4``. They
 have the file names of ``sbt``.
 
@@ -591,7 +591,7 @@ Supply straps
 Lay the chip's TopMetal2 straps over the derivative as over ``sbt``, at a
 pitch of 151.2 um for each net from 37.8 um above the core, and feed each
 strap from both ends. signoff/sbt4.supply.toml holds the derivative's feed
-points. At about 79.3 mW each of the 11 VDD straps carries about
+points. At about 79.4 mW each of the 11 VDD straps carries about
 6.0 mA, drawn evenly over the 2,597 um width at 1.45 mOhm/um. Fed
 from one end, a strap then drops I R L / 2 = 11.3 mV at its far end,
 nearly all of the chip's 12 mV share. Fed from both ends it drops I R L / 8 =
@@ -607,25 +607,26 @@ the tree builder. The insertion that you balance your tree against is:
 ========  ===============  =========  ========  ======================================
 Corner    Insertion, ns    Skew, ns   Sinks     Bank read registers after A_CLK, ns
 ========  ===============  =========  ========  ======================================
-slow      1.471 to 1.893   0.422      9,063     0.143 to 0.284
-typ       0.962 to 1.231   0.269      9,063     0.067 to 0.185
-fast      0.672 to 0.848   0.177      9,063     0.023 to 0.121
+slow      1.482 to 1.901   0.419      9,063     0.133 to 0.281
+typ       0.971 to 1.237   0.266      9,063     0.058 to 0.182
+fast      0.679 to 0.854   0.174      9,063     0.016 to 0.119
 ========  ===============  =========  ========  ======================================
 
 The figures are the flow's clock check (``make clock-tree LEVEL=sbt4``) on the
-first pass at commit ad1cbf3, with the late derate, over every register and
-macro clock pin. Sign-off reads a mean latency of 1.767 ns and a skew of
-0.279 ns at the slow corner. The same layout built with three other placement
+second whole run at commit 6353d52, with the late derate, over every register
+and macro clock pin. Sign-off reads a mean latency of 1.778 ns and a skew of
+0.274 ns at the slow corner. The same layout built with three other placement
 seeds kept its latest pin between 1.764 and 1.916 ns at the slow corner.
 
 Open points
 ~~~~~~~~~~~
 
-* The whole sign-off run of the first pass failed only its record check,
+* Both whole sign-off runs of the first pass failed only their record check,
   because the derivative's figures are not yet recorded. Its closure records
   them.
-* Hold at the fast corner is met by 0.040 ns, against 0.091 ns at ``sbt``.
-* Bank 2's read registers come 0.284 ns after its ``A_CLK`` at the slow
+* Hold at the fast corner is met by 0.017 ns, on the path into the data pins
+  of bank 6, against 0.077 ns at ``sbt``.
+* Bank 2's read registers come 0.281 ns after its ``A_CLK`` at the slow
   corner, close to the 0.3 ns bound.
 * Re-run the port drive and load figures of section Port drive and load on the
   derivative's layout before you rely on them there.

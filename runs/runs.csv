@@ -45,3 +45,4 @@ ct4-900,route,,,,,,,,"sbt4 trunk of two buffers, pin and centre, tree buffer eve
 fp4,signoff,0.771,,0.040,,0,1228410,54.0,"sbt4 first full pass at ad1cbf3 in a second checkout, SIGNOFF FAIL with 29 passed and the record failed (no sbt4 row), 79.34 mW, VDD 0.167% VSS 0.139%, every own check passes"
 sb-dry,signoff,1.008,,0.077,,0,990309,54.1,"sbt at 65e9dc1 in a second checkout, port buffers at their pins; SIGNOFF FAIL on the record alone (setup moved from +0.721 ns), every own check passes"
 sb-rec,signoff,1.008,,0.077,,0,990309,54.1,"sbt make signoff-record at 6353d52 in a second checkout, DEF identical to the dry run, SIGNOFF PASS with 29 checks, 62.98 mW, VDD 0.154% VSS 0.112%"
+fp4b,signoff,0.741,,0.017,,0,1234803,54.2,"sbt4 second whole run at 6353d52 in a second checkout, SIGNOFF FAIL with 29 passed and the record failed (no sbt4 row), 79.36 mW, VDD 0.166% VSS 0.140%, every own check passes"

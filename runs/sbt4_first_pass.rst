@@ -184,3 +184,37 @@ the tests for the released level's mutant survivors (runs/verification.rst).
 The clock trunk's inner net was marked a clock net after this run (section
 Clock trunk), which moved the slow-corner insertion of the final layout by
 about 0.01 ns.
+
+Second whole run
+----------------
+
+``make signoff LEVEL=sbt4 THREADS=8`` ran again from an empty build folder at
+commit 6353d52, with the trunk's inner net marked a clock net and the bench's
+new checks (runs/verification.rst), in a second checkout. It took 68 minutes
+on 15 cores shared with two other runs and ended as the first pass did::
+
+    SIGNOFF FAIL sbt4 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed after it. The figures below are this run's, and the
+README and the integration guide quote them.
+
+==================================================  ==================================
+Figure                                              6353d52
+==================================================  ==================================
+Setup slack, slow corner                            +0.741 ns
+Hold slack, fast corner                             +0.017 ns
+Clock insertion, slow, typical, fast (flow check)   1.482-1.901, 0.971-1.237,
+                                                    0.679-0.854 ns
+Clock skew, slow (flow check, sign-off)             0.419 ns, 0.274 ns
+Bank read registers after A_CLK, slow corner        0.133 to 0.281 ns
+Power, typical corner                               79.4 mW
+Static drop                                         VDD 0.166% (1.99 mV), VSS 0.140%
+Current density                                     worst 0.220 of the limit
+Utilization                                         54.2% final
+Mutants, coverage                                   29 of 30, 18 of 20, 100%
+==================================================  ==================================
+
+The hold slack at the fast corner fell from +0.040 ns to +0.017 ns. Its
+worst path runs from channel 3's integrator to the ``A_DIN`` pins of bank 6,
+the south-east macro of the south block, where the macro's hold requirement
+meets a short path. Hold is met, but it is the first item for the closure.

@@ -65,21 +65,23 @@ The derivative is not signed off. Its first full pass, `make signoff
 LEVEL=sbt4` from an empty build folder at commit `ad1cbf3` in a second
 checkout, reached the views with no stage failing and ended `SIGNOFF FAIL
 sbt4: 29 passed; failed: record`, because runs/signoff.csv holds no figures
-of `sbt4` yet. Every own check passed after it. The figures below come from
-that run (runs/sbt4_first_pass.rst).
+of `sbt4` yet. A second whole run at commit `6353d52`, with the trunk's inner
+net marked a clock net and the bench's new checks, ended the same way. Every
+own check passed after both. The figures below come from the second run
+(runs/sbt4_first_pass.rst).
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup at the slow corner | 8.70 ns, 0.26 ns uncertainty | met, +0.771 ns |
-| Hold at the fast corner | 0.05 ns uncertainty | met, +0.040 ns |
-| Clock insertion delay at the slow corner | at most 2.7 ns | 1.471 to 1.893 ns (`make clock-tree LEVEL=sbt4`); 1.764 to 1.916 ns latest over three more placement seeds |
-| Clock skew at the slow corner | at most 0.6 ns | 0.422 ns (`make clock-tree`), 0.279 ns by sign-off |
-| Bank read register clock after its macro's A_CLK | 0 to 0.3 ns at three corners | 0.143 to 0.284 ns at the slow corner, 0.023 to 0.185 ns at the others |
+| Core clock, setup at the slow corner | 8.70 ns, 0.26 ns uncertainty | met, +0.741 ns |
+| Hold at the fast corner | 0.05 ns uncertainty | met, +0.017 ns |
+| Clock insertion delay at the slow corner | at most 2.7 ns | 1.482 to 1.901 ns (`make clock-tree LEVEL=sbt4`); 1.764 to 1.916 ns latest over three more placement seeds |
+| Clock skew at the slow corner | at most 0.6 ns | 0.419 ns (`make clock-tree`), 0.274 ns by sign-off |
+| Bank read register clock after its macro's A_CLK | 0 to 0.3 ns at three corners | 0.133 to 0.281 ns at the slow corner, 0.016 to 0.182 ns at the others |
 | History read, voter address to data register | at most 4 cycles | 4 cycles at four channels, in the bench runs that match the model |
 | Throughput | one sample every 4 cycles on every channel | 4.000 cycles a sample |
-| Outline | fixed at the first synthesis, 52%, 1.5:1 | 2,616.96 x 1,753.92 um die (4,589,938 um2), 52.1% starting and 54.0% final utilization |
-| Static drop per rail | 3%, of which the block takes 2% | VDD 0.167%, VSS 0.139% at 79.3 mW |
-| DC current density | within the kit's limits | worst 0.219 of the limit (`make em-check LEVEL=sbt4`) |
+| Outline | fixed at the first synthesis, 52%, 1.5:1 | 2,616.96 x 1,753.92 um die (4,589,938 um2), 52.1% starting and 54.2% final utilization |
+| Static drop per rail | 3%, of which the block takes 2% | VDD 0.166%, VSS 0.140% at 79.4 mW |
+| DC current density | within the kit's limits | worst 0.220 of the limit (`make em-check LEVEL=sbt4`) |
 | DRC and LVS | clean | 0 markers with the kit's main and extra rules, LVS clean |
 | Size | ceiling 62,000 cells, allowed 1.5 times | 65,638 cells synthesized, 61,397 logic cells |
 | Scan | eight chains, shifted on the routed netlist | 7 on `clk` (1,293 to 1,294 flops), 1 on `pclk` (720), all shift |
@@ -99,11 +101,9 @@ Open for `sbt4`, whose closure and release follow:
 
 - Its figures are not recorded, so the whole sign-off run fails its record
   check. The closure run records them.
-- Hold at the fast corner is met by 0.040 ns, and bank 2's read registers
-  come 0.284 ns after its `A_CLK` against the 0.3 ns bound.
-- The first pass ran the bench before the tests for the survivors of
-  release 1.0 were added (runs/verification.rst). Those tests ran at four
-  channels in the mutant runs of that record.
+- Hold at the fast corner is met by 0.017 ns, on the path from channel 3's
+  integrator to the data pins of bank 6, and bank 2's read registers come
+  0.281 ns after its `A_CLK` against the 0.3 ns bound.
 - Its integration notes (doc/integration.rst, section Four-channel
   derivative) state that the chip's TopMetal2 straps over it must be fed from
   both ends; the port drive and load figures were derived on `sbt`.
