@@ -46,3 +46,4 @@ fp4,signoff,0.771,,0.040,,0,1228410,54.0,"sbt4 first full pass at ad1cbf3 in a s
 sb-dry,signoff,1.008,,0.077,,0,990309,54.1,"sbt at 65e9dc1 in a second checkout, port buffers at their pins; SIGNOFF FAIL on the record alone (setup moved from +0.721 ns), every own check passes"
 sb-rec,signoff,1.008,,0.077,,0,990309,54.1,"sbt make signoff-record at 6353d52 in a second checkout, DEF identical to the dry run, SIGNOFF PASS with 29 checks, 62.98 mW, VDD 0.154% VSS 0.112%"
 fp4b,signoff,0.741,,0.017,,0,1234803,54.2,"sbt4 second whole run at 6353d52 in a second checkout, SIGNOFF FAIL with 29 passed and the record failed (no sbt4 row), 79.36 mW, VDD 0.166% VSS 0.140%, every own check passes"
+sb-land,signoff,1.008,,0.077,,0,990309,54.1,"sbt make signoff at cfda02d in a second checkout with the figures recorded, DEF identical, SIGNOFF PASS with 30 checks, every own check passes"

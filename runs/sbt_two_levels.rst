@@ -90,3 +90,15 @@ Every own check passed: the supply check, the history read latency, scan
 shift through all eight chains, the four-state reset run, the clock tree at
 three corners, current density, the floorplan and scan check (now with the
 port buffers' distance), the withdrawn-macro build and the view checks.
+
+Run at the recorded figures
+---------------------------
+
+With the recorded figures committed, ``make signoff LEVEL=sbt THREADS=6`` ran
+from an empty build folder at commit cfda02d in a second checkout, which
+compared the lock. Its routed DEF was again byte for byte that of the dry
+run, and it took 48 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: pass, sign-off of sbt and every own check

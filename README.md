@@ -94,8 +94,13 @@ own check passed. Against release 1.0 the setup slack moved from +0.721 ns to +1
 the power from 61.8 mW to 63.0 mW, because the port buffers locked at their
 pins gave another placement draw, in which the old worst path (channel 2's
 integrator to the record queue) came out 0.56 ns shorter
-(runs/sbt_two_levels.rst). The figures were recorded by that run. No item is
-open at `sbt`: `tb/pending` is empty and there is no `signoff/pending`.
+(runs/sbt_two_levels.rst). The figures were recorded by that run. With them
+committed, a plain `make signoff` from an empty build folder at commit
+`cfda02d`, whose design inputs are those of `6353d52`, rebuilt the same layout
+and ended `SIGNOFF PASS sbt: 30 passed`, its record compared, with every own
+check passing. The commits after it change only documents and run records.
+No item is open at `sbt`: `tb/pending` is empty and there is no
+`signoff/pending`.
 
 Open for `sbt4`, whose closure and release follow:
 
