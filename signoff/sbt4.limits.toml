@@ -58,3 +58,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# outline fixed at the first synthesis at four channels: 52% starting utilization, 1.5:1, die 2,616.96 x 1,753.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 4589939

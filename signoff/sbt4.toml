@@ -23,12 +23,6 @@ reason = "accesses are 32-bit, so the byte address bits 1:0 are ignored, and the
 figure = "ir_drop_pct"
 max = 2.0
 
-# Outline fixed at the first synthesis at four channels
-# 52% starting utilization and 1.5:1 give a die of 2,616.96 x 1,753.92 um.
-[[goal]]
-figure = "die_area_um2"
-max = 4589939
-
 # Power on full histories
 # The history run fills every channel's history, and the window between these marks
 # covers 16 dumps in which each channel writes one entry and reads 256 a dump, at
