@@ -33,8 +33,9 @@ VIEWS = $(BUILD)/views
 FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl \
     flow/macro_place.tcl flow/rows.tcl flow/history_registers.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl flow/report_place.tcl
-CTS_SCRIPTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_arrival.tcl flow/check_clock.tcl flow/report_timing.tcl \
-    flow/write_def.tcl
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/align_read.tcl flow/clock_arrival.tcl flow/check_clock.tcl \
+    flow/report_timing.tcl flow/write_def.tcl
+GRT_SCRIPTS = flow/post_groute.tcl flow/align_read.tcl flow/clock_arrival.tcl
 OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
     --macros RM_IHPSG13_1P_512x64_c2_bm_bist --scan-cells flow/scan_cells.txt
 
@@ -229,7 +230,8 @@ $(RESULTS)/5_1_grt.odb.done: $(STAMPS)/grt.inputs
 	@touch $@
 
 $(STAMPS)/grt.inputs: $(RESULTS)/4_cts.def FORCE
-	@flow/hash_inputs.sh $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk -- '$(ORFS)' '$(PNR_VERSION)'
+	@flow/hash_inputs.sh $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk $(GRT_SCRIPTS) -- \
+	    '$(ORFS)' '$(PNR_VERSION)'
 
 # Detailed route, antenna repair and fill cells
 # Routing starts only where the global route meets setup within 0.1 ns.

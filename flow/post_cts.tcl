@@ -1,6 +1,6 @@
 # Timing repair after the clock tree
 
-source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] align_read.tcl]
 
 # Count the port budgets from the tree
 # The constraints place each port's delay against the mean clock arrival, which exists
@@ -10,56 +10,21 @@ read_sdc $::env(SBT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find each bank's macro clock pin, clock gate and read registers
-set macro_pins [dict create]
-set gate_pins [dict create]
-set register_pins [dict create]
-foreach pin [get_pins */A_CLK] {
-    if {[regexp {g_bank\\?\[([0-9]+)\\?\]\.u_bank\.u_macro/A_CLK$} [get_full_name $pin] -> bank]} {
-        dict set macro_pins $bank $pin
-    }
-}
-foreach pin [get_pins -of_objects [get_cells *u_gate.u_cell] -filter "name == CLK"] {
-    if {[regexp {g_bank\\?\[([0-9]+)\\?\]\.u_gate\.u_cell/CLK$} [get_full_name $pin] -> bank]} {
-        dict set gate_pins $bank $pin
-    }
-}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {[regexp {g_bank\\?\[([0-9]+)\\?\]\.read_register\\?\[[0-9]+\\?\][^/]*/CLK$} [get_full_name $pin] -> bank]} {
-        dict lappend register_pins $bank $pin
-    }
-}
-
 # Align each bank's read registers with its macro
 # The tree builder balances the gated read registers against the macros, and leaves
-# them up to 0.4 ns after A_CLK. A buffer before A_CLK, or before the bank's clock gate
-# where the registers come too early, moves the mean offset into 0.08 to 0.22 ns, well
-# inside the 0 to 0.3 ns that the read path allows.
-if {![dict size $macro_pins] || [lsort [dict keys $macro_pins]] ne [lsort [dict keys $register_pins]]} {
-    utl::error FLW 952 "post_cts: banks [dict keys $macro_pins] have read registers [dict keys $register_pins]"
-}
-foreach bank [lsort -integer [dict keys $macro_pins]] {
-    set macro_pin [dict get $macro_pins $bank]
-    set inserted 0
-    while {1} {
-        set times [lmap pin [dict get $register_pins $bank] {clock_arrival $pin clk slow}]
-        set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival $macro_pin clk slow]}]
-        if {$offset > 0.22} {
-            set target $macro_pin
-        } elseif {$offset < 0.08} {
-            set target [dict get $gate_pins $bank]
-        } else {
-            break
-        }
-        if {$inserted == 8} {
-            utl::error FLW 951 "post_cts: bank $bank read registers still [format %.3f $offset] ns after A_CLK"
-        }
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $target -buffer_name clock_align -net_name clock_align
-        estimate_parasitics -placement
-        incr inserted
-    }
-    puts [format "post_cts: bank %d read registers %.3f ns after A_CLK, %d buffers added" $bank $offset $inserted]
-}
+# them up to 0.4 ns after A_CLK. Buffers before A_CLK or before the bank's clock gate
+# aim each bank at the middle of the 0 to 0.3 ns window of the read path, at the slow
+# and fast corners together. flow/post_groute.tcl aligns again on the global route.
+align_read_registers cts placement
+
+# Hold into the macros
+# The macros' inputs need 0.32 to 0.37 ns of hold at the fast corner, and their clock
+# comes up to 0.13 ns after that of the registers that launch into them. The global
+# route's estimate reads the nets into them as slower than sign-off's extraction does,
+# so hold there is repaired with more uncertainty at the macros' clock pins until
+# global routing ends (flow/route.mk). flow/post_groute.tcl takes it off again, so that
+# later stages and the views keep the constraints as written.
+set_clock_uncertainty -hold [expr {0.05 + $::env(SBT_MACRO_HOLD_MARGIN)}] [get_pins */A_CLK]
 
 # Keep the port buffers
 # Timing repair removes buffers that it finds of no use, a port's own among them, and
