@@ -17,10 +17,18 @@ export SBT_COLUMN_GAP = 60
 export SBT_MIDDLE_BAND = 550 650
 export SBT_GAP_MOUTH = 30
 
-# Clock tree
-# The builder takes clk from its west port. A buffer every 300 um at most keeps the tree
-# to about 20 levels over the 2.7 mm to the far banks.
-export CTS_BUF_DISTANCE = 300
+# Clock trunk
+# As at four channels: two sg13g2_buf_16 carry clk east along the middle band, one at
+# the west pin and the root at the core's centre, and the tree builder balances the
+# leaves below the root. The builder alone from the pin, with a buffer every 300 um,
+# spread the latest arrival over 0.5 to 0.8 ns between placement draws (run record
+# Clock tree, section Insertion rise). The trunk routes at double width and spacing,
+# and every clock net above the sinks' own nets stays on Metal4 and Metal5, where a
+# tree buffer can drive 900 um.
+export SBT_CLOCK_TRUNK_CELL = sg13g2_buf_16
+export SBT_CLOCK_TRUNK_SPACING = 1400
+export CTS_BUF_DISTANCE = 900
+export SBT_CLOCK_LAYERS = Metal4-Metal5
 
 # Sign-off
 SBT_DESIGN_FILE = design.json
