@@ -465,6 +465,55 @@ views-check-bad:
 	    { tail -5 $(VIEWS_BAD)/sdc.log; echo "views-check-bad: FAIL, the SDC check failed for another reason"; exit 1; }
 	@echo "views-check-bad: pass, each check refused its broken view"
 
+# Port slack, slew and load of the routed block
+# Each corner is timed in a session of its own, on sign-off's extraction where sign-off
+# has run and on the flow's otherwise. The report reads the routed block as it is and
+# never rebuilds it, so run make gds first.
+.PHONY: port-report port-report-bad
+PORT_REPORT = $(BUILD)/checks/port-report
+PORT_CORNERS = slow fast
+PORT_LIBERTY_slow = $(STD_SLOW_LIB) $(MACRO_SLOW_LIB)
+PORT_LIBERTY_fast = $(STD_FAST_LIB) $(MACRO_FAST_LIB)
+PORT_SPEF_slow = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) $(RESULTS)/6_final.spef)
+PORT_SPEF_fast = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) $(RESULTS)/6_final.spef)
+
+# $(1) corner, $(2) constraints, $(3) log
+port_report = env SBT_CORNER=$(1) SBT_LIBERTY="$(PORT_LIBERTY_$(1))" SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" \
+    SBT_DEF=$(RESULTS)/6_final.def SBT_SPEF=$(PORT_SPEF_$(1)) SBT_SDC=$(2) \
+    $(OPENROAD) scripts/port_report.tcl > $(3) 2>&1
+
+routed_block = test -f $(RESULTS)/6_final.def || { echo "$@: FAIL, no $(RESULTS)/6_final.def, run make gds"; exit 1; }
+
+port-report:
+	@$(routed_block)
+	@mkdir -p $(PORT_REPORT)
+	@failed=""; \
+	$(foreach corner,$(PORT_CORNERS), \
+	echo "port-report: $(corner) corner on $(PORT_SPEF_$(corner)), log in $(PORT_REPORT)/$(corner).log"; \
+	$(call port_report,$(corner),constraints/sbt.sdc,$(PORT_REPORT)/$(corner).log); status=$$?; \
+	grep "^port-report: $(corner): FAIL" $(PORT_REPORT)/$(corner).log | head -20; \
+	if [ $$status -ne 0 ] || ! grep -q "^port-report: $(corner): pass$$" $(PORT_REPORT)/$(corner).log; then \
+	    tail -2 $(PORT_REPORT)/$(corner).log; failed="$$failed $(corner)"; fi;) \
+	if [ -n "$$failed" ]; then echo "port-report: FAIL at$$failed"; exit 1; fi
+	@grep -h "^port-report: slow: [a-z_*]*: \(setup\|slew\|load\|own\|buffer\)\|^port-report: fast: [a-z_*]*: hold" \
+	    $(PORT_REPORT)/slow.log $(PORT_REPORT)/fast.log
+	@grep -h "^port-report: slow: \(outputs by\|farthest\|reach no\)" $(PORT_REPORT)/slow.log
+	@echo "port-report: pass at $(PORT_CORNERS)"
+
+port-report-bad:
+	@$(routed_block)
+	@mkdir -p $(PORT_REPORT)/bad
+	@sed -f tests/cases/port_load_over_limit.sed constraints/sbt.sdc > $(PORT_REPORT)/bad/sbt.sdc
+	@if cmp -s constraints/sbt.sdc $(PORT_REPORT)/bad/sbt.sdc; then \
+	    echo "$@: FAIL, tests/cases/port_load_over_limit.sed no longer changes constraints/sbt.sdc"; exit 1; fi
+	@echo "$@: the report must refuse tests/cases/port_load_over_limit.sed"
+	@if $(call port_report,slow,$(PORT_REPORT)/bad/sbt.sdc,$(PORT_REPORT)/bad/slow.log); then \
+	    echo "$@: FAIL, the report passed loads over the limits"; exit 1; fi
+	@grep "^port-report: slow: FAIL rec_ready: the driving sg13g2_buf_1 sees" $(PORT_REPORT)/bad/slow.log && \
+	    grep -m1 "^port-report: slow: FAIL rec_valid: max capacitance" $(PORT_REPORT)/bad/slow.log || \
+	    { tail -5 $(PORT_REPORT)/bad/slow.log; echo "$@: FAIL, the report failed for another reason"; exit 1; }
+	@echo "$@: pass, the report refused the loads over the limits"
+
 # Floorplan and scan check of the placed design
 # $(1) pin order, $(2) DEF if not the placed one.
 check_floorplan = env SBT_CONFIG="$(FLOW_SETTINGS)" SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
@@ -565,7 +614,7 @@ supply-check:
 # Whole sign-off from a clean build
 # Every check runs even after a failure, so that one run lists every miss. Only a
 # SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
-SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan \
+SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan port-report port-report-bad \
     withdrawn-test views-check
 SIGNOFF_ARGS = -j 12
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
