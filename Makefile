@@ -51,39 +51,48 @@ all: synth-trial place groute check-floorplan
 # Both levels run side by side, each on half the cores, and every target runs even
 # after a failure, so that one run lists every miss. The bench, RTL and checks that do
 # not depend on the layout are shared, so each of those runs at one level only:
-# mutants at sbt and coverage at sbt4, and the own checks split so that both levels
-# take about as long.
-CI_TARGETS = kit synth floorplan place groute check-floorplan check-floorplan-bad equivalence early \
-    signoff-quick test supply-check
+# mutants at sbt and coverage at sbt4, the floorplan check's bad inputs at sbt4, and the
+# own checks split so that both levels take about as long. Sign-off's bench runs the
+# testbench's 12 runs at each level, so make test is not run again. Sign-off's quick
+# checks need no layout and start beside the flow.
+CI_TARGETS = kit synth floorplan place groute check-floorplan equivalence early supply-check
 CI_TARGETS_sbt = withdrawn-test history-figure-bad em-check-bad
-CI_TARGETS_sbt4 = history-latency history-latency-bad xprop-reset xprop-reset-bad
+CI_TARGETS_sbt4 = check-floorplan-bad history-latency history-latency-bad xprop-reset xprop-reset-bad
 CI_QUICK_sbt = lock,design,bench,mutants
 CI_QUICK_sbt4 = lock,design,bench,coverage
 CI_THREADS = 7
 
 ci:
 	@mkdir -p build
-	@for level in $(LEVELS); do \
+	@start=$$(date +%s); for level in $(LEVELS); do \
 	    echo "ci: $$level, log in build/ci_$$level.log"; \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$level THREADS=$(CI_THREADS) QUICK_JOBS=6 \
 	        > build/ci_$$level.log 2>&1 & \
-	done; wait
+	done; wait; echo "ci: both levels in $$(( $$(date +%s) - start )) s"
 	@failed=0; for level in $(LEVELS); do \
 	    cat build/ci_$$level.log; \
-	    tail -1 build/ci_$$level.log | grep -q "^ci: $$level: [0-9]* passed, 0 failed$$" || failed=1; \
+	    tail -1 build/ci_$$level.log | grep -q "^ci: $$level: [0-9]* passed, 0 failed in [0-9]* s$$" || failed=1; \
 	done; \
 	grep -h "^ci: [a-z0-9]*: [0-9]* passed" $(foreach level,$(LEVELS),build/ci_$(level).log); \
 	test $$failed -eq 0
 
 ci-level:
-	@passed=0; failed=0; missed=""; \
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; missed=""; start=$$(date +%s); \
+	echo "ci: $(LEVEL): signoff-quick ($(CI_QUICK_$(LEVEL))) beside the flow, log in $(BUILD)/ci_quick.log"; \
+	$(MAKE) --no-print-directory signoff-quick QUICK_CHECKS=$(CI_QUICK_$(LEVEL)) > $(BUILD)/ci_quick.log 2>&1 & \
+	quick=$$!; \
 	for target in $(CI_TARGETS) $(CI_TARGETS_$(LEVEL)); do \
-	    echo "ci: $(LEVEL): $$target"; \
-	    if $(MAKE) --no-print-directory $$target QUICK_CHECKS=$(CI_QUICK_$(LEVEL)); then passed=$$((passed + 1)); \
+	    echo "ci: $(LEVEL): $$target"; begin=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
+	    echo "ci: $(LEVEL): $$target took $$(( $$(date +%s) - begin )) s"; \
 	done; \
+	echo "ci: $(LEVEL): signoff-quick"; \
+	if wait $$quick; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed signoff-quick"; fi; \
+	cat $(BUILD)/ci_quick.log; \
 	if [ -n "$$missed" ]; then echo "ci: $(LEVEL): failed:$$missed"; fi; \
-	echo "ci: $(LEVEL): $$passed passed, $$failed failed"; \
+	echo "ci: $(LEVEL): $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # Kit copy without the withdrawn macro
