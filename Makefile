@@ -523,6 +523,40 @@ port-report-bad:
 	    { tail -5 $(PORT_REPORT)/bad/slow.log; echo "$@: FAIL, the report failed for another reason"; exit 1; }
 	@echo "$@: pass, the report refused the loads over the limits"
 
+# Hold into the macros at the fast corner
+# The macros need 0.32 to 0.37 ns of hold there, and the flow repairs them with more
+# margin than the rest (flow/route.mk). The report lists the three worst paths into each
+# macro on sign-off's extraction where sign-off has run, and fails under 0.05 ns.
+.PHONY: macro-hold macro-hold-bad
+MACRO_HOLD = $(BUILD)/checks/macro-hold
+MACRO_HOLD_LIMIT = 0.05
+
+# $(1) constraints, $(2) log
+macro_hold = env SBT_CORNER=fast SBT_HOLD_LIMIT=$(MACRO_HOLD_LIMIT) SBT_LIBERTY="$(PORT_LIBERTY_fast)" \
+    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/6_final.def SBT_SPEF=$(PORT_SPEF_fast) SBT_SDC=$(1) \
+    $(OPENROAD) scripts/macro_hold.tcl > $(2) 2>&1
+
+macro-hold:
+	@$(routed_block)
+	@mkdir -p $(MACRO_HOLD)
+	@echo "macro-hold: fast corner on $(PORT_SPEF_fast), log in $(MACRO_HOLD)/fast.log"
+	@$(call macro_hold,constraints/sbt.sdc,$(MACRO_HOLD)/fast.log); status=$$?; \
+	grep "^macro-hold: fast: \(FAIL\|worst\)" $(MACRO_HOLD)/fast.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^macro-hold: fast: pass$$" $(MACRO_HOLD)/fast.log; then \
+	    tail -2 $(MACRO_HOLD)/fast.log; echo "macro-hold: FAIL"; exit 1; fi
+	@echo "macro-hold: pass"
+
+macro-hold-bad:
+	@$(routed_block)
+	@mkdir -p $(MACRO_HOLD)/bad
+	@sed -f tests/cases/macro_hold_tight.sed constraints/sbt.sdc > $(MACRO_HOLD)/bad/sbt.sdc
+	@echo "$@: the report must refuse tests/cases/macro_hold_tight.sed"
+	@if $(call macro_hold,$(MACRO_HOLD)/bad/sbt.sdc,$(MACRO_HOLD)/bad/fast.log); then \
+	    echo "$@: FAIL, the report passed hold 0.35 ns tighter at the macros"; exit 1; fi
+	@grep "^macro-hold: fast: FAIL worst" $(MACRO_HOLD)/bad/fast.log || \
+	    { tail -5 $(MACRO_HOLD)/bad/fast.log; echo "$@: FAIL, the report failed for another reason"; exit 1; }
+	@echo "$@: pass, the report refused the tighter hold"
+
 # Floorplan and scan check of the placed design
 # $(1) pin order, $(2) DEF if not the placed one.
 check_floorplan = env SBT_CONFIG="$(FLOW_SETTINGS)" SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
@@ -624,7 +658,7 @@ supply-check:
 # Every check runs even after a failure, so that one run lists every miss. Only a
 # SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
 SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan port-report port-report-bad \
-    withdrawn-test views-check
+    macro-hold macro-hold-bad withdrawn-test views-check
 SIGNOFF_ARGS = -j 12
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
