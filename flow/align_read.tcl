@@ -75,12 +75,26 @@ proc remove_align_buffer {name} {
     odb::dbNet_destroy $output
 }
 
+# Estimate the parasitics again after a change
+# On the global route, the changed nets are legalized and routed first, because an
+# unrouted net reads no wire at all.
+proc refresh_parasitics {estimate} {
+    if {$estimate eq "global_routing"} {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -$estimate
+    }
+}
+
 # Align every bank
 # A buffer before A_CLK makes the registers earlier against the macro, one before the
 # bank's clock gate later. A bank takes buffers on the side of its smaller margin for as
 # long as each one raises that margin, and the last one, which did not, is taken out
-# again. $estimate names the parasitics to estimate after each change: placement or
-# global_routing.
+# again. $estimate names the parasitics: placement, or global_routing inside an
+# incremental global route.
 proc align_read_registers {stage estimate} {
     lassign [read_alignment_pins] macro_pins gate_pins register_pins
     set added 0
@@ -93,11 +107,11 @@ proc align_read_registers {stage estimate} {
             set target [expr {$early < $late ? [dict get $gate_pins $bank] : $macro_pin}]
             set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $target \
                 -buffer_name clock_align -net_name clock_align]]
-            estimate_parasitics -$estimate
+            refresh_parasitics $estimate
             set result [read_margins $macro_pin $registers]
             if {[lindex $result end] <= $margin} {
                 remove_align_buffer $buffer
-                estimate_parasitics -$estimate
+                refresh_parasitics $estimate
                 break
             }
             lassign $result slow fast early late margin

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] align_read.tcl]
 # Align on the global route
 # The placement estimate after the tree read bank 2's read registers 0.07 ns earlier than
 # the final layout did on the first four-channel layout, the global route's estimate
-# within 0.04 ns of it. Each bank is aimed at the window's middle again here, and hold
-# is repaired where a buffer moved a clock.
+# 0.01 ns. Each bank is aimed at the window's middle again here, and hold is repaired
+# where a buffer moved a clock.
 estimate_parasitics -global_routing
 global_route -start_incremental
 set added [align_read_registers grt global_routing]
