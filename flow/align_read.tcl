@@ -94,16 +94,18 @@ proc refresh_parasitics {estimate} {
 # bank's clock gate later. A bank takes buffers on the side of its smaller margin for as
 # long as each one raises that margin, and the last one, which did not, is taken out
 # again. $estimate names the parasitics: placement, or global_routing inside an
-# incremental global route.
-proc align_read_registers {stage estimate} {
+# incremental global route. Only a bank whose margin is under $needed is changed.
+proc align_read_registers {stage estimate {needed 1.0}} {
     lassign [read_alignment_pins] macro_pins gate_pins register_pins
     set added 0
     foreach bank [lsort -integer [dict keys $macro_pins]] {
         set macro_pin [dict get $macro_pins $bank]
         set registers [dict get $register_pins $bank]
         lassign [read_margins $macro_pin $registers] slow fast early late margin
+        puts [format "align_read: %s: bank %d read registers %.3f ns (slow) and %.3f ns (fast) after A_CLK, margin %.3f ns" \
+            $stage $bank $slow $fast $margin]
         set inserted 0
-        while {$inserted < 8} {
+        while {$inserted < 8 && $margin < $needed} {
             set target [expr {$early < $late ? [dict get $gate_pins $bank] : $macro_pin}]
             set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $target \
                 -buffer_name clock_align -net_name clock_align]]

@@ -3,13 +3,13 @@
 source [file join [file dirname [info script]] align_read.tcl]
 
 # Align on the global route
-# The placement estimate after the tree read bank 2's read registers 0.07 ns earlier than
-# the final layout did on the first four-channel layout, the global route's estimate
-# 0.01 ns. Each bank is aimed at the window's middle again here, and hold is repaired
-# where a buffer moved a clock.
+# The global route's estimate of the read registers came within 0.06 ns of the routed
+# layout for the banks that it left alone, but a buffer added here moved its bank by up
+# to 0.08 ns less than the estimate said. So only a bank with less than 0.03 ns of
+# margin is aligned again, and hold is repaired where a buffer moved a clock.
 estimate_parasitics -global_routing
 global_route -start_incremental
-set added [align_read_registers grt global_routing]
+set added [align_read_registers grt global_routing 0.03]
 if {$added} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     detailed_placement
