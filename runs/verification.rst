@@ -348,3 +348,87 @@ All 12 runs also pass at both levels in the four-state simulator, in 9.1 s
 together at three channels and 9.2 s at four. ``signoff run signoff/sbt4.toml
 --only design,bench,coverage -j 4`` with the new bench reaches 100% of lines
 (620) and of branches (258).
+
+Default-draw mutant 5
+---------------------
+
+The default draw counts mutant 5 as equivalent at both levels, so it is left
+out of the caught count::
+
+    5,all,equivalent,,"rtl/sbt_nco.sv:115: g_channel[0].u_channel.u_nco.phase_carry[1] stuck at 0
+    in 'phase_carry[arm] <= phase_low_sum[arm][25];', in the logic of g_channel[0].u_channel.u_nco.phase_carry"
+
+``phase_carry[1]`` is the registered carry out of the low half of the lower
+arm's predict phase in channel 0's NCO. At a sample's edge it takes bit 25 of
+``phase[1][24:0] + frequency[1][24:0]``, and at the next edge of the channel
+clock ``phase_high[1]`` adds it into ``phase[1][48:25]``. The low half carries
+at a share of about F[24:0] / 2^25 of the samples, so any lower-arm frequency
+with low bits set makes the carry 1 within a few samples. Channel 0's lower
+arm runs at such a frequency in every run of the bench that sends records.
+
+The report's wording fits two changes, and they behave differently:
+
+=================================  ===============================================  ================================
+Change in channel 0 only           What the ports show                              Bench at 3 and 4 channels
+=================================  ===============================================  ================================
+Carry never 1                      the lower arm loses 2^-23 cycle at each carry,   11 of 12 runs fail at channel
+                                   which moves its phase index, record phase,       0's first compared record
+                                   prompts, history entries, lock and decision
+Carry cleared at every channel     nothing                                          12 of 12 runs pass
+clock edge without a sample
+=================================  ===============================================  ================================
+
+Sign-off applies the second. In the mutated netlist of both sign-off runs the
+register's next value is ``advance ? phase_low_sum[1][25] : phase_carry[1] &
+~select``, while the adder of the high half still reads the register itself.
+The command's own bench, started with ``+signoff_mutant=5`` on that netlist,
+passes all 12 runs at both levels (``history`` in the sign-off runs, the other
+11 by hand on the same build).
+
+The second change can never reach a port. The carry is read only by the
+high-half adder, and its sum is written only at an edge where
+``phase_high[1]`` is 1. ``phase_high[1]`` is 1 at an edge of the channel clock
+only when that clock's previous edge took a sample (``advance``), and at that
+previous edge both designs load the carry with the same bit. The mutant
+changes the register only at edges without a sample, and every such edge also
+clears ``phase_high[1]``. So the carry holds the same value in both designs at
+every edge where it is used, and all other registers follow. Because the
+argument needs only the order of two registers on one clock, gaps, clock
+gating, ``scan_en``, predicts, channel starts and core resets make no
+difference. The register is not visible by itself either, because ``scan_out``
+is tied low in the RTL. This is the logic of control mutant 90 (section NCO
+carry register), which inverts the condition of the same register.
+
+Both changes were applied by hand at commit 2f25bbd to copies of
+``rtl/sbt_nco.sv`` and ``rtl/sbt_channel.sv``, in which ``sbt_nco`` takes a
+parameter that only channel 0 (``INDEX`` 0) sets and that acts on arm 1 only.
+You can repeat the runs with ``make bench`` and ``make bench-poppy``, with
+``RTL_FILES`` set to the design's list with the two copies in place of the
+originals and ``SIM_DIR`` set to a folder of their own. The runs gave these
+verdicts:
+
+=====================  =====  ================  ======================
+RTL                    Level  Verilator         Four-state simulator
+=====================  =====  ================  ======================
+as designed            sbt    12 of 12 pass     12 of 12 pass
+as designed            sbt4   12 of 12 pass     12 of 12 pass
+carry cleared without  sbt    12 of 12 pass     12 of 12 pass
+a sample
+carry cleared without  sbt4   12 of 12 pass     12 of 12 pass
+a sample
+carry never 1          sbt    1 of 12 pass      1 of 12 pass
+carry never 1          sbt4   1 of 12 pass      1 of 12 pass
+=====================  =====  ================  ======================
+
+With the carry never 1, the only run that passes is ``registers``, which sends
+no record. The first failure of ``phase`` is the same at both levels and in
+both simulators::
+
+    BENCH FAIL phase: rec_data 0x1801e58de8f00000 (ch0 lock 11 dec 0 dump 1 carrier 0xe58d subcarrier 0xe8f0 prompt 0),
+    model 0x1801e58de8ef0000 (ch0 lock 11 dec 0 dump 1 carrier 0xe58d subcarrier 0xe8ef prompt 0)
+
+The mutant stays counted as equivalent, and no test was added, because no
+port can show the change that sign-off makes. The bench already catches the
+change that the wording suggests. No formal proof was run, so the equivalence
+rests on the argument above and the runs. The report's wording is left as a
+question on the command, not on the bench.
