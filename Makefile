@@ -377,12 +377,16 @@ views-check-lef:
 # Timing models against the block's own port timing
 # A few ports of each interface are compared, within 10 ps. The models come from the
 # router's timer and the block is timed in OpenROAD on the same parasitics, and the two
-# differ by up to 8 ps on the port paths (0.2% of a 4 ns path). The scan enable
-# and mode carry no input delay, so the block's report has nothing to compare there.
+# differ by up to 8 ps on most port paths (0.2% of a 4 ns path). On a path through an
+# sg13g2_a22oi_1 at sbt4 they resolved its state-dependent arcs 26 ps apart, which left
+# the model's hold 14 to 17 ps larger than the block's. A model may therefore lie up to
+# 25 ps on its safe side, where it only asks more of the chip. The scan enable and mode
+# carry no input delay, so the block's report has nothing to compare there.
 VIEW_SAMPLE_PORTS = smp_i[0] smp_i[11] smp_q[6] smp_valid rec_ready rec_valid rec_data[0] rec_data[63] \
     apb_psel apb_paddr[11] apb_pwdata[0] apb_prdata[31] apb_pready apb_pslverr \
     scan_in[0] scan_in[7] scan_out[0] scan_out[7]
 LIBERTY_TOLERANCE = 0.010
+LIBERTY_PESSIMISM = 0.025
 
 $(VIEWS_CHECK)/ports_%.txt: $(VIEWS)/sbt_top_%.lib scripts/port_timing.tcl
 	@mkdir -p $(VIEWS_CHECK)
@@ -401,7 +405,7 @@ views-check-liberty:
 	    log=$(VIEWS_CHECK)/liberty_$$corner.log; \
 	    python3 scripts/check_liberty.py --liberty $(VIEWS)/sbt_top_$$corner.lib \
 	        --timing $(VIEWS_CHECK)/ports_$$corner.txt --sdc $(VIEWS_WORK)/model.sdc \
-	        --tolerance $(LIBERTY_TOLERANCE) > $$log 2>&1 || failed="$$failed $$corner"; \
+	        --tolerance $(LIBERTY_TOLERANCE) --pessimism $(LIBERTY_PESSIMISM) > $$log 2>&1 || failed="$$failed $$corner"; \
 	    grep "^check_liberty: \(FAIL\|[a-z]* worst\|pass [a-z]* corner\)" $$log || tail -5 $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views-check-liberty: FAIL at$$failed"; exit 1; fi; \
@@ -450,7 +454,10 @@ views-check-bad:
 	@$(MAKE) --no-print-directory -s $(VIEWS_CHECK)/ports_slow.txt
 	@mkdir -p $(VIEWS_BAD)
 	@echo "views-check-bad: the LEF check must refuse tests/cases/lef_pin_wrong_edge.sed"
-	@sed -f tests/cases/lef_pin_wrong_edge.sed $(VIEWS)/sbt_top.lef > $(VIEWS_BAD)/sbt_top.lef
+	@width=$$(awk '$$1 == "SIZE" { print $$2; exit }' $(VIEWS)/sbt_top.lef); \
+	inner=$$(echo "$$width - 0.72" | bc); \
+	sed -e "s/WIDTH/$$width/; s/INNER/$$inner/" tests/cases/lef_pin_wrong_edge.sed > $(VIEWS_BAD)/lef_pin_wrong_edge.sed; \
+	sed -f $(VIEWS_BAD)/lef_pin_wrong_edge.sed $(VIEWS)/sbt_top.lef > $(VIEWS_BAD)/sbt_top.lef
 	@if cmp -s $(VIEWS)/sbt_top.lef $(VIEWS_BAD)/sbt_top.lef; then \
 	    echo "views-check-bad: FAIL, the case left the abstract as it was"; exit 1; fi
 	@if $(call check_lef,$(VIEWS_BAD)/sbt_top.lef) > $(VIEWS_BAD)/lef.log 2>&1; then \
@@ -460,8 +467,15 @@ views-check-bad:
 	@echo "views-check-bad: the Liberty check must refuse tests/cases/liberty_setup_shift.sed"
 	@sed -f tests/cases/liberty_setup_shift.sed $(VIEWS)/sbt_top_slow.lib > $(VIEWS_BAD)/sbt_top_slow.lib
 	@if python3 scripts/check_liberty.py --liberty $(VIEWS_BAD)/sbt_top_slow.lib --timing $(VIEWS_CHECK)/ports_slow.txt \
-	        --sdc $(VIEWS_WORK)/model.sdc --tolerance $(LIBERTY_TOLERANCE) > $(VIEWS_BAD)/liberty.log 2>&1; then \
+	        --sdc $(VIEWS_WORK)/model.sdc --tolerance $(LIBERTY_TOLERANCE) --pessimism $(LIBERTY_PESSIMISM) > $(VIEWS_BAD)/liberty.log 2>&1; then \
 	    echo "views-check-bad: FAIL, the Liberty check passed a shifted setup"; exit 1; fi
+	@grep "check_liberty: FAIL smp_i\[0\] setup clk rise" $(VIEWS_BAD)/liberty.log || \
+	    { tail -5 $(VIEWS_BAD)/liberty.log; echo "views-check-bad: FAIL, the Liberty check failed for another reason"; exit 1; }
+	@echo "views-check-bad: the Liberty check must refuse tests/cases/liberty_setup_optimistic.sed"
+	@sed -f tests/cases/liberty_setup_optimistic.sed $(VIEWS)/sbt_top_slow.lib > $(VIEWS_BAD)/sbt_top_slow.lib
+	@if python3 scripts/check_liberty.py --liberty $(VIEWS_BAD)/sbt_top_slow.lib --timing $(VIEWS_CHECK)/ports_slow.txt \
+	        --sdc $(VIEWS_WORK)/model.sdc --tolerance $(LIBERTY_TOLERANCE) --pessimism $(LIBERTY_PESSIMISM) > $(VIEWS_BAD)/liberty.log 2>&1; then \
+	    echo "views-check-bad: FAIL, the Liberty check passed an optimistic setup"; exit 1; fi
 	@grep "check_liberty: FAIL smp_i\[0\] setup clk rise" $(VIEWS_BAD)/liberty.log || \
 	    { tail -5 $(VIEWS_BAD)/liberty.log; echo "views-check-bad: FAIL, the Liberty check failed for another reason"; exit 1; }
 	@echo "views-check-bad: the SDC check must refuse tests/cases/sdc_no_reason.sed"

@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--pessimism", type=float, required=True,
+                        help="ns by which the model may lie on the safe side")
     arguments = parser.parse_args()
     failures = []
 
@@ -273,8 +275,14 @@ def main():
         if key not in block:
             fail(f"{label}: the model has {model[key]:.4f} ns, the block no path")
             continue
+        # Allow the model more room on its safe side
+        # A larger setup, hold or late clock-to-output, or a smaller early one, only
+        # asks more of the chip. The two timers resolve some cells' state-dependent
+        # arcs differently by up to 27 ps, so that side has a bound of its own.
         difference = model[key] - block[key]
-        state = "pass" if abs(difference) <= arguments.tolerance else "FAIL"
+        safe = difference < 0 if kind == "early" else difference > 0
+        limit = arguments.pessimism if safe else arguments.tolerance
+        state = "pass" if abs(difference) <= limit else "FAIL"
         text = f"{model[key]:.4f} ns"
         if key in unscaled:
             text = f"{unscaled[key]:.4f} ns x {derates[kind]:.2f} = {text}"
@@ -290,10 +298,14 @@ def main():
             print(f"check_liberty: {corner} worst {kind} difference {difference * 1000:+.1f} ps ({label})")
 
     tolerance = arguments.tolerance * 1000
+    pessimism = arguments.pessimism * 1000
     if failures:
-        print(f"check_liberty: FAIL {corner} corner, {len(failures)} of {len(set(block) | set(model))} figures off by more than {tolerance:.0f} ps or unmatched")
+        print(f"check_liberty: FAIL {corner} corner, {len(failures)} of {len(set(block) | set(model))} figures off by more than "
+              f"{tolerance:.0f} ps ({pessimism:.0f} ps on the safe side) or unmatched")
         return 1
-    print(f"check_liberty: pass {corner} corner, {len(block)} figures of {len(ports)} ports within {tolerance:.0f} ps")
+    outside = sum(1 for key in block if key in model and abs(model[key] - block[key]) > arguments.tolerance)
+    print(f"check_liberty: pass {corner} corner, {len(block)} figures of {len(ports)} ports within {tolerance:.0f} ps, "
+          f"{outside} of them on the safe side within {pessimism:.0f} ps")
     return 0
 
 
