@@ -3,16 +3,33 @@ sbt,bench_cycles_per_sample,4
 sbt,bench_full_history_from_ns,1.82865e+07
 sbt,bench_full_history_to_ns,1.85716e+07
 sbt,bench_history_read_cycles,4
-sbt,cell_area_um2,990309
+sbt,cell_area_um2,993653
 sbt,core_area_um2,3.49796e+06
 sbt,die_area_um2,3.58115e+06
 sbt,excepted_endpoints,5424
 sbt,exceptions,10
-sbt,hold_slack_ns,0.077166
+sbt,hold_slack_ns,0.082008
 sbt,max_delays_ns,68.7
 sbt,period_ns,8.7
-sbt,power_mw,62.9837
-sbt,setup_slack_ns,1.00784
+sbt,power_mw,64.079
+sbt,setup_slack_ns,0.712351
 sbt,synth_cells,53777
 sbt,timed_endpoints,35421
-sbt,wire_length_um,3.65334e+06
+sbt,wire_length_um,3.65155e+06
+sbt4,bench_cycles_per_sample,4
+sbt4,bench_full_history_from_ns,1.82888e+07
+sbt4,bench_full_history_to_ns,1.85738e+07
+sbt4,bench_history_read_cycles,4
+sbt4,cell_area_um2,1.23913e+06
+sbt4,core_area_um2,4.49568e+06
+sbt4,die_area_um2,4.58994e+06
+sbt4,excepted_endpoints,6638
+sbt4,exceptions,10
+sbt4,hold_slack_ns,0.092484
+sbt4,max_delays_ns,68.7
+sbt4,period_ns,8.7
+sbt4,power_mw,79.3746
+sbt4,setup_slack_ns,0.979343
+sbt4,synth_cells,65638
+sbt4,timed_endpoints,44453
+sbt4,wire_length_um,4.76855e+06
