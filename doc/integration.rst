@@ -9,15 +9,17 @@ Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
 the chip. This guide gives what you need to place the block, feed it, clock
 it, test it and time it.
 
-The figures in this guide come from the closure run of release 1.0, which
-built its layout from an empty build folder and signed it off (run record
-Closure run), unless another run record is named beside them. The block has
-since been signed off again with every port buffer locked beside its pin,
-which gave another placement and moved the figures a little (run record
-Released level after the derivative's changes). Where the two differ, take
-that record's figures. A port's input wire inside the block now ends at a
-buffer within 14.7 um of its pin, so the 0.257 pF of ``apb_psel`` below no
-longer applies.
+Release 1.1 ships this block, ``sbt``, and its four-channel derivative,
+``sbt4``, both signed off at one commit. Section Four-channel derivative
+gives what differs at ``sbt4``. Since release 1.0, ``sbt`` takes ``clk``
+through a designed trunk, hold into its macros is repaired with more margin
+and its read registers are aligned at two corners, so its layout and clock
+figures changed (run record Closure of the four-channel derivative).
+Sections Clocks, Port drive and load, Port timing and the arrival table of
+section Constraints give the figures of the release 1.1 closure runs. The
+other figures come from the closure run of release 1.0 (run record Closure
+run) unless another run is named beside them, and the release 1.1 runs
+passed the same checks.
 
 Views
 -----
@@ -140,10 +142,17 @@ APB        ``apb_psel``, ``apb_paddr[11]``, ``apb_pwdata[0]``, ``apb_prdata[31]`
 Scan       ``scan_in[0]``, ``scan_in[7]``, ``scan_out[0]``, ``scan_out[7]``
 =========  ================================================================
 
-A figure passes within 10 ps. The models come from the router's own timer while the
+A figure passes within 10 ps, or within 25 ps where the model lies on its safe side
+(a larger setup, hold or late clock-to-output, or a smaller early clock-to-output, which
+only asks more of the chip). The models come from the router's own timer while the
 check times the block in OpenROAD on the same parasitics, and the two timers differ by a
-few ps on the long port paths. The tolerance is a fifth of the 0.05 ns hold
-uncertainty. The worst differences, model less block, were:
+few ps on most port paths. The 10 ps is a fifth of the 0.05 ns hold uncertainty. On the
+release 1.1 layout of ``sbt4`` the two resolve the state-dependent arcs of an
+sg13g2_a22oi_1 on ``rec_ready``'s path 26 ps apart, and the model asks 13.9 ps (slow)
+and 16.9 ps (typical) more hold of a falling ``rec_ready``. The 10 ps check failed
+there after the derivative's release 1.1 record run, and the safe side was then given
+its own bound. At ``sbt`` every figure of release 1.1 lies within 10 ps. The worst
+differences on release 1.0, model less block, were:
 
 ======  ========  ========  ===============  ================  ======
 Corner  Setup,    Hold,     Clock-to-output  Clock-to-output   Result
@@ -180,12 +189,14 @@ count the port budgets from the mean clock arrival at the registers through sign
 helper. The files give that arrival instead as a plain value for each corner, measured
 on the routed layout with the kit's libraries:
 
-=====  ========  ========  ========
-Clock  slow, ns  typ, ns   fast, ns
-=====  ========  ========  ========
-clk    2.087     1.343     0.900
-pclk   0.909     0.611     0.441
-=====  ========  ========  ========
+=====  =========  ========  ========  ========
+Level  Clock      slow, ns  typ, ns   fast, ns
+=====  =========  ========  ========  ========
+sbt    ``clk``    1.569     1.012     0.688
+sbt    ``pclk``   1.110     0.710     0.477
+sbt4   ``clk``    1.615     1.043     0.712
+sbt4   ``pclk``   1.232     0.802     0.552
+=====  =========  ========  ========  ========
 
 Set the Tcl variable ``sbt_corner`` to ``slow``, ``typ`` or ``fast`` before you read a
 file (``set sbt_corner slow``), or reading stops with an error.
@@ -370,25 +381,30 @@ Clocks
 ------
 
 ``clk`` enters on the west edge at mid-height and ``pclk`` on the north edge.
-The specification bounds the ``clk`` tree to 2.7 ns of insertion and 0.6 ns of
-skew at the slow corner. Balance the neighbours' trees with these insertion
-delays from the pin to every register and macro clock pin:
+Inside the block, ``clk`` runs through a trunk of two sg13g2_buf_16 along the
+middle band, one beside the pin and the root at the core's centre, and the
+tree below the root is balanced by the tree builder. The specification bounds
+the ``clk`` tree to 2.7 ns of insertion and 0.6 ns of skew at the slow corner.
+Balance the neighbours' trees with these insertion delays from the pin to
+every register and macro clock pin:
 
-========  =======  ==============  =========  =========  ======  ===============
-Clock     Corner   Insertion, ns   Mean, ns   Skew, ns   Sinks   Run
-========  =======  ==============  =========  =========  ======  ===============
-``clk``   slow     2.071 to 2.363  2.198      0.291      7,146   closure run
-``clk``   typical  1.328 to 1.510  1.408      0.182      7,146   closure run
-``clk``   fast     0.893 to 1.011  0.937      0.118      7,146   closure run
-``pclk``  slow     0.952 to 0.989  0.960      0.036      651     closure run
-``pclk``  typical  0.635 to 0.650  0.640      0.015      651     closure run
-``pclk``  fast     0.448 to 0.466  0.458      0.019      651     closure run
-========  =======  ==============  =========  =========  ======  ===============
+========  =======  ==============  =========  ======
+Clock     Corner   Insertion, ns   Skew, ns   Sinks
+========  =======  ==============  =========  ======
+``clk``   slow     1.567 to 1.802  0.235      7,146
+``clk``   typical  1.006 to 1.158  0.152      7,146
+``clk``   fast     0.681 to 0.792  0.110      7,146
+``pclk``  slow     1.155 to 1.189  0.034      651
+========  =======  ==============  =========  ======
 
 These are late rising arrivals with the 5% late derate, on the flow's
-extracted parasitics, with each clock input driven by an sg13g2_buf_4. Clock
-gates are counted as part of the tree. Sign-off extracts the layout again and
-read a mean ``clk`` arrival of 2.221 ns at the slow corner.
+extracted parasitics, with each clock input driven by an sg13g2_buf_4, from
+``make clock-tree`` and, for ``pclk``, the flow's final clock check on the
+layout of the release 1.1 closure run. Clock gates are counted as part of the
+tree. The mean arrivals without the derate, which the port budgets count
+from, are in section Constraints. This layout and three more built with
+other placement seeds kept the latest ``clk`` pin at the slow corner between
+1.741 and 1.802 ns, where the tree builder alone had spread it over 0.8 ns.
 
 The port budgets count from the mean arrival at the block's registers. If you
 balance a neighbour's tree to another insertion delay, such as the 2.7 ns
@@ -396,15 +412,17 @@ bound, the difference comes off the budgets of that interface (section Port
 timing). The clock arcs of the timing models include the block's own tree, so
 time the chip against the models rather than against the bound:
 
-==================================  =============  ===============
+==================================  =============  ========================
 Arc in the slow model               Delay, ns      Run
-==================================  =============  ===============
-``clk`` to ``rec_valid``, 13.4 fF   2.60           closure run
-``clk`` to ``rec_valid``, 77 fF     2.88           closure run
-==================================  =============  ===============
+==================================  =============  ========================
+``clk`` to ``rec_valid``, 13.4 fF   2.60           release 1.0 closure run
+``clk`` to ``rec_valid``, 77 fF     2.88           release 1.0 closure run
+==================================  =============  ========================
 
 The first row is the model's lightest load. The second is interpolated in its
-table at the load assumed in section Port drive and load.
+table at the load assumed in section Port drive and load. With the trunk of
+release 1.1 the tree is about 0.5 ns shorter, and these arcs with it, so read
+them from the release's models.
 
 Reset and test
 --------------
@@ -483,14 +501,31 @@ North  1,000 x 0.1691      169 + 3.5 = 173        169          sg13g2_buf_2
 
 An output's load is its wire and the receiving cell. An input's load is the
 wire alone, which the neighbour's driver sees on top of the block's own pin
-capacitance. The drivers are the flow's port buffer, sg13g2_buf_1, which also
-drives 78 of the block's 107 outputs on the closure layout. The other 29 are
-APB outputs, driven by an sg13g2_buf_2. On the north edge the wire and the
-block's pin come to as much as 0.257 pF (``apb_psel`` on the closure layout),
-which leaves little room under the 0.3 pF that an sg13g2_buf_1 may drive, so
-the next size up, sg13g2_buf_2, is taken there. The clocks are driven by
-an sg13g2_buf_4 and carry no wire load, because the chip's tree times its own
-wire up to the pins.
+capacitance. The drivers are the flow's port buffer, sg13g2_buf_1, and
+sg13g2_buf_2 on the APB and scan inputs of the north edge, where the wire and
+the block's own input come to 0.179 pF, too close to the 0.3 pF that an
+sg13g2_buf_1 may drive. The clocks are driven by an sg13g2_buf_4 and carry no
+wire load, because the chip's tree times its own wire up to the pins.
+
+Inside the block every port meets one buffer of its own, placed beside its
+pin. Both levels have the same pins, drive and loads, and ``make port-report``
+(``LEVEL=sbt4`` for the derivative) measures them on the routed layout with
+sign-off's extraction, one corner in each session:
+
+=================================================  ===============  ===============
+Figure                                             ``sbt``          ``sbt4``
+=================================================  ===============  ===============
+Farthest port buffer from its pin                  14.7 um          14.7 um
+Own input capacitance, west and east inputs        3.3 to 4.1 fF    3.3 to 3.7 fF
+Own input capacitance, APB inputs                  10.3 fF          10.1 fF
+Own input capacitance, ``scan_in``                 4.7 fF           5.2 fF
+Outputs driven by an sg13g2_buf_1                  78               73
+Outputs driven by an sg13g2_buf_2                  29               34
+=================================================  ===============  ===============
+
+The outputs' drivers differ because the flow sizes the APB output buffers
+by their own paths. The figures come from the release 1.1 closure runs (run
+record Closure of the four-channel derivative).
 
 The loads lump the wire's capacitance at the pin and leave out its
 resistance (1.54 ohm/um on Metal3 and 2.54 ohm/um on Metal2). The wire's own
@@ -517,33 +552,34 @@ Ports               Clock       Input delay, ns    Output delay, ns
 ``scan_in[7]`` and ``scan_out[7]`` belong to ``pclk`` and the other scan bits
 to ``clk``. ``rst_n`` and ``presetn`` are asynchronous, and each is bounded
 instead to one period of its own clock. With the drive and load above, the
-ports of the closure layout have this slack in functional mode, with the
-worst slew at a pin and the largest load on the cell that drives a port's
-net:
+ports have this slack in functional mode at both levels, with the worst slew
+at a pin and the largest load on the cell that drives a port's net. The
+figures are ``make port-report`` on the layouts of the release 1.1 closure
+runs, on sign-off's extraction:
 
-===================  =========  ========  ========  ==========  ===============
-Ports                Setup,     Hold,     Slew,     Load, pF    Run
-                     slow, ns   fast, ns  slow, ns
-===================  =========  ========  ========  ==========  ===============
-``smp_*``            2.507      0.148     0.672     0.132       closure run
-``rec_ready``        1.336      0.378     0.403     0.078       closure run
-``rec_valid``,       3.841      0.255     0.554     0.108       closure run
+===================  ===============  ===============  ===============  ===============
+Ports                Setup, slow, ns  Hold, fast, ns   Slew, slow, ns   Load, pF
+                     sbt / sbt4       sbt / sbt4       sbt / sbt4       sbt / sbt4
+===================  ===============  ===============  ===============  ===============
+``smp_*``            2.359 / 2.288    0.184 / 0.162    0.485 / 0.484    0.076 / 0.076
+``rec_ready``        1.189 / 1.218    0.384 / 0.364    0.489 / 0.487    0.077 / 0.077
+``rec_valid``,       3.664 / 3.755    0.240 / 0.251    0.502 / 0.502    0.079 / 0.079
 ``rec_data``
-``apb_*`` inputs     2.826      0.453     0.660     0.257       closure run
-``apb_*`` outputs    7.262      0.366     1.001     0.331       closure run
-``scan_in``          2.004      0.335     0.454     0.176       closure run
-``scan_out``         2.241      0.472     0.898     0.176       closure run
-``rst_n``            6.892                0.395     0.076       closure run
-``presetn``          18.209               0.460     0.178       closure run
-===================  =========  ========  ========  ==========  ===============
+``apb_*`` inputs     2.584 / 3.719    0.424 / 0.512    0.568 / 0.567    0.179 / 0.179
+``apb_*`` outputs    6.983 / 7.258    0.395 / 0.474    1.105 / 0.561    0.176 / 0.176
+``scan_in``          1.776 / 2.098    0.386 / 0.380    0.550 / 0.552    0.174 / 0.174
+``scan_out``         2.354 / 2.436    0.479 / 0.445    1.106 / 1.107    0.175 / 0.176
+``rst_n``            7.179 / 7.202                     0.487 / 0.487    0.077 / 0.077
+``presetn``          18.163 / 18.053                   0.548 / 0.548    0.173 / 0.173
+===================  ===============  ===============  ===============  ===============
 
-Every slew is within the kit's 2.5 ns limit and every load within the
-driving cell's own limit, and no port has a slew, capacitance or fanout
-violation at any corner. These figures come from the flow's extraction.
-Sign-off extracts the layout again. It read a worst setup slack of 0.721 ns
-where the flow's final report read 0.82 ns, and a worst output setup slack of
-2.122 ns at ``scan_out[5]`` against the 2.241 ns above, so expect the port
-slack to come out lower there.
+The slew is the larger of the rising and falling one. Every slew is within
+the kit's 2.5 ns limit and every load within the driving cell's own limit,
+and no port has a slew, capacitance or fanout violation at the slow or the
+fast corner. ``apb_paddr[0]``, ``apb_paddr[1]`` and ``apb_penable`` reach no
+cell (interface description, section APB). Release 1.0's figures were
+measured by hand on the flow's extraction, before the port buffers were
+placed beside their pins, which is why its APB loads were up to 0.257 pF.
 
 History banks and the channel count
 -----------------------------------
@@ -567,11 +603,12 @@ The ports and the pin order are the same at both levels.
 Four-channel derivative
 -----------------------
 
-The derivative is not signed off yet. Its first full pass, the views and two
-whole sign-off runs, is described in run record Four-channel derivative, first
-pass, and the figures below come from its second run. Build its views with ``make gds
-views LEVEL=sbt4`` and check them with ``make views-check LEVEL=sbt4``. They
-have the file names of ``sbt``.
+``sbt4`` is the same design at four channels, signed off with ``sbt`` for
+release 1.1 (run record Closure of the four-channel derivative). Build its
+views with ``make gds views LEVEL=sbt4``, in ``build/sbt4/views``, and check
+them with ``make views-check LEVEL=sbt4``. They have the file names of
+``sbt``. This section gives what differs from ``sbt``, and every figure in it
+comes from the release 1.1 closure run of ``sbt4`` at commit 7d57a84.
 
 ==============================  ======================  ======================
 Item                            ``sbt``                 ``sbt4``
@@ -579,54 +616,81 @@ Item                            ``sbt``                 ``sbt4``
 Channels, macros, history mux   3, 6, 6:1               4, 8, 8:1
 Die, um                         2,310.72 x 1,549.80     2,616.96 x 1,753.92
 Record queue                    6 records               8 records
+Synthesized cells               53,777                  65,638
+Power, typical corner           64.1 mW                 79.4 mW
 ==============================  ======================  ======================
 
-The pins keep their order and pitch and stay on the same edges. The west pins
-sit at mid-height and the north pins start at the west end, as for ``sbt``,
-so their positions move with the larger die. Read them from the LEF.
+Pins
+~~~~
+
+The pins keep their order, layers and pitch and stay on the same edges. The
+west and east pins sit around mid-height and the north pins start at the west
+end, so the west and east pins move up with the larger die while the north
+pins keep their x positions. Pin centres, read from the abstracts:
+
+=====  =====  ==================================  ==================================
+Edge   Pins   ``sbt``                             ``sbt4``
+=====  =====  ==================================  ==================================
+West   27     y = 665.70 (``smp_q[0]``) to        y = 767.76 (``smp_q[0]``) to
+              884.10 um (``smp_i[11]``)           986.16 um (``smp_i[11]``)
+East   66     y = 556.50 (``rec_data[0]``) to     y = 658.56 (``rec_data[0]``) to
+              993.30 um (``rec_ready``)           1,095.36 um (``rec_ready``)
+North  101    x = 30.24 (``pclk``) to 462.24 um   x = 30.24 (``pclk``) to 462.24 um
+              (``scan_out[7]``)                   (``scan_out[7]``)
+=====  =====  ==================================  ==================================
 
 Supply straps
 ~~~~~~~~~~~~~
 
-Lay the chip's TopMetal2 straps over the derivative as over ``sbt``, at a
-pitch of 151.2 um for each net from 37.8 um above the core, and feed each
-strap from both ends. signoff/sbt4.supply.toml holds the derivative's feed
-points. At about 79.4 mW each of the 11 VDD straps carries about
-6.0 mA, drawn evenly over the 2,597 um width at 1.45 mOhm/um. Fed
-from one end, a strap then drops I R L / 2 = 11.3 mV at its far end,
-nearly all of the chip's 12 mV share. Fed from both ends it drops I R L / 8 =
-2.8 mV at its middle.
+The block's TopMetal1 straps keep their width, pitch and offset, so ``sbt4``
+has 17 VDD and 18 VSS straps from x = 23.68 to 2,594.08 um. Lay the chip's
+TopMetal2 straps over the derivative as over ``sbt``, at a pitch of 151.2 um
+for each net from 37.8 um above the core, and feed each strap from both
+ends. signoff/sbt4.supply.toml holds the derivative's feed points. At 79.4 mW
+each of the 11 VDD straps carries about 6.0 mA, drawn evenly over the
+2,597 um width at 1.45 mOhm/um. Fed from one end, a strap then drops
+I R L / 2 = 11.3 mV at its far end, nearly all of the chip's 12 mV share. Fed
+from both ends it drops I R L / 8 = 2.8 mV at its middle. The block's own drop
+from the crossings to the cells is VDD 0.17% (2.0 mV) and VSS 0.14% (1.7 mV).
 
 Clocks
 ~~~~~~
 
-The derivative's ``clk`` enters through a trunk of two sg13g2_buf_16 along the
-middle band, and the tree below the root at the core's centre is balanced by
-the tree builder. The insertion that you balance your tree against is:
+The derivative's ``clk`` enters through the same trunk as at ``sbt``. The
+insertion that you balance your tree against, from ``make clock-tree
+LEVEL=sbt4`` with the late derate over every register and macro clock pin,
+and the mean arrival without the derate that the port budgets count from:
 
-========  ===============  =========  ========  ======================================
-Corner    Insertion, ns    Skew, ns   Sinks     Bank read registers after A_CLK, ns
-========  ===============  =========  ========  ======================================
-slow      1.482 to 1.901   0.419      9,063     0.133 to 0.281
-typ       0.971 to 1.237   0.266      9,063     0.058 to 0.182
-fast      0.679 to 0.854   0.174      9,063     0.016 to 0.119
-========  ===============  =========  ========  ======================================
+========  ===============  =========  ========  ==============  ======================
+Corner    Insertion, ns    Skew, ns   Sinks     Mean arrival,   Bank read registers
+                                                ns              after A_CLK, ns
+========  ===============  =========  ========  ==============  ======================
+slow      1.586 to 1.954   0.368      9,063     1.615           0.137 to 0.259
+typ       1.034 to 1.263   0.228      9,063     1.043           0.091 to 0.146
+fast      0.711 to 0.869   0.158      9,063     0.712           0.058 to 0.098
+========  ===============  =========  ========  ==============  ======================
 
-The figures are the flow's clock check (``make clock-tree LEVEL=sbt4``) on the
-second whole run at commit 6353d52, with the late derate, over every register
-and macro clock pin. Sign-off reads a mean latency of 1.778 ns and a skew of
-0.274 ns at the slow corner. The same layout built with three other placement
-seeds kept its latest pin between 1.764 and 1.916 ns at the slow corner.
+``pclk`` reaches its 720 registers 1.290 to 1.309 ns after its pin at the
+slow corner, with a mean arrival of 1.232 ns (typ 0.802, fast 0.552 ns).
+Sign-off reads a mean ``clk`` arrival at the port registers of 1.753 ns at
+the slow corner. The same design built with three other placement seeds kept
+its latest pin between 1.779 and 2.029 ns at the slow corner.
+
+Port timing
+~~~~~~~~~~~
+
+The derivative keeps the budgets, drive and loads of ``sbt``, and its port
+slack is given beside that of ``sbt`` in section Port timing. Its APB inputs
+have 1.1 ns more setup slack than at ``sbt``, and every other group is within
+0.33 ns of it.
 
 Open points
 ~~~~~~~~~~~
 
-* Both whole sign-off runs of the first pass failed only their record check,
-  because the derivative's figures are not yet recorded. Its closure records
-  them.
-* Hold at the fast corner is met by 0.017 ns, on the path into the data pins
-  of bank 6, against 0.077 ns at ``sbt``.
-* Bank 2's read registers come 0.281 ns after its ``A_CLK`` at the slow
-  corner, close to the 0.3 ns bound.
-* Re-run the port drive and load figures of section Port drive and load on the
-  derivative's layout before you rely on them there.
+* Bank 0's read registers come 0.259 ns after its ``A_CLK`` at the slow
+  corner, 0.041 ns inside the 0.3 ns bound, because its offset shrinks by
+  0.18 ns from the slow to the fast corner.
+* The timing model asks 13.9 ps (slow) and 16.9 ps (typical) more hold of a
+  falling ``rec_ready`` than the block's own timing in OpenROAD, because the
+  two timers resolve a cell's state-dependent arcs differently. The model is
+  the safe side of the two (section Checking the views).

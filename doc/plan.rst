@@ -382,7 +382,11 @@ the chip. Signals route on Metal1 to Metal5.
 The clock enters at mid-height on the west edge. Insertion delay must stay
 within 2.7 ns and skew within 0.6 ns at the slow corner over every register
 and macro clock pin, because both neighbors' trees are balanced to that
-insertion delay.
+insertion delay. From release 1.1 the clock runs through the trunk described
+for the derivative below, because the tree builder alone from the pin spread
+the insertion of one design over 0.5 to 0.8 ns between placements. Each
+bank's read registers are clocked 0 to 0.3 ns after its macro's ``A_CLK`` at
+every corner.
 
 Four-channel derivative
 -----------------------
@@ -419,8 +423,8 @@ east along the middle band, one beside the pin and the root at the core's
 centre, on wires of double width and spacing. Every clock net above the
 sinks' own nets routes on Metal4 and Metal5, and the tree builder balances all
 leaves below the root, clock gates included, with a buffer at least every
-900 um. The limits on insertion, skew and the bank read registers' offset are
-those of ``sbt``.
+900 um. ``sbt`` takes the same trunk. The limits on insertion, skew and the
+bank read registers' offset are those of ``sbt``.
 
 The power grid is that of ``sbt`` over the larger core. At about 82 mW the
 chip's TopMetal2 straps carry about 6.2 mA each across the 2,597 um width, so

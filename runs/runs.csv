@@ -47,3 +47,13 @@ sb-dry,signoff,1.008,,0.077,,0,990309,54.1,"sbt at 65e9dc1 in a second checkout,
 sb-rec,signoff,1.008,,0.077,,0,990309,54.1,"sbt make signoff-record at 6353d52 in a second checkout, DEF identical to the dry run, SIGNOFF PASS with 29 checks, 62.98 mW, VDD 0.154% VSS 0.112%"
 fp4b,signoff,0.741,,0.017,,0,1234803,54.2,"sbt4 second whole run at 6353d52 in a second checkout, SIGNOFF FAIL with 29 passed and the record failed (no sbt4 row), 79.36 mW, VDD 0.166% VSS 0.140%, every own check passes"
 sb-land,signoff,1.008,,0.077,,0,990309,54.1,"sbt make signoff at cfda02d in a second checkout with the figures recorded, DEF identical, SIGNOFF PASS with 30 checks, every own check passes"
+m2-sbt4,signoff,0.939,,0.091,,,,,"sbt4 with 0.2 ns more hold uncertainty at the macros during repair, sign-off slack check on the routed layout only, not kept"
+m2-sbt,signoff,0.469,,0.071,,,,,"sbt with 0.2 ns more hold uncertainty at the macros, three delay cells on channel 2's integrator output cost 0.5 ns of setup, not kept"
+s2-sbt4,signoff,0.710,,0.077,,,,,"sbt4 at 7d57a84 with placement seed 2 (THREADS=4), sign-off slack check, macro hold 0.209, read registers 0.047 to 0.165, latest clk pin 1.779"
+s3-sbt4,signoff,0.627,,0.075,,,,,"sbt4 seed 3, macro hold 0.173, read registers 0.034 to 0.258, latest clk pin 1.902"
+s4-sbt4,signoff,0.523,,0.071,,,,,"sbt4 seed 4, macro hold 0.140, read registers 0.039 to 0.231, latest clk pin 2.029"
+s2-sbt,signoff,0.926,,0.095,,,,,"sbt at 7d57a84 with the trunk and seed 2, macro hold 0.165, read registers 0.031 to 0.247, latest clk pin 1.745"
+s3-sbt,signoff,0.918,,0.097,,,,,"sbt seed 3, macro hold 0.115, read registers 0.012 to 0.207, latest clk pin 1.741"
+s4-sbt,signoff,0.545,,0.092,,,,,"sbt seed 4, macro hold 0.149, read registers 0.054 to 0.203, latest clk pin 1.757"
+rec-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff-record at 7d57a84 in a second checkout, trunk, SIGNOFF PASS with 29 checks, 64.08 mW, VDD 0.20% VSS 0.13%, every own check passes"
+rec-sbt4,signoff,0.979,,0.092,,0,1239100,,"sbt4 make signoff-record at 7d57a84 in a second checkout, SIGNOFF PASS with 29 checks, 79.38 mW, VDD 0.17% VSS 0.14%; the view check failed on one figure (model 13.9 to 16.9 ps pessimistic), passes with the safe-side bound of a86adaf"
