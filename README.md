@@ -35,7 +35,8 @@ Both levels were recorded by `make signoff-record` and `make signoff-record
 LEVEL=sbt4` from empty build folders at commit `7d57a84`, each in a second
 checkout with the lock beside it, and both ended `SIGNOFF PASS` with 29
 checks and every own check passing (runs/sbt4_closure.rst). With the figures
-committed, @RELEASE@
+committed, plain `make signoff` runs of both levels from empty build folders at
+commit `3c81aae` are under way.
 
 Every figure below comes from those runs, on the routed and extracted layout
 of commit `7d57a84`, unless another run is named. Timing, clock latency,
@@ -109,7 +110,9 @@ Closed for release 1.1 (runs/sbt4_closure.rst):
   extraction after every whole sign-off (doc/integration.rst).
 - Mutant 5 of the default draw cannot reach a port in the form that sign-off
   applies (runs/verification.rst, section Default-draw mutant 5).
-- CI: @CI@
+- CI starts sign-off's quick checks beside the flow, runs the floorplan
+  check's bad inputs at one level, and leaves out `make test`, whose 12 runs
+  sign-off's bench already makes at each level.
 
 Open and known:
 
@@ -182,9 +185,9 @@ builds in `build/LEVEL`.
 The test command is `make ci`. Coverage and mutants run at one level each in
 CI because the RTL and the bench are shared, and the mutants take the longer
 runs, so they go with the released level; `make signoff` runs both at both
-levels. @CITIME@ The build folder is `build/`; make it a link to a folder
+levels. The build folder is `build/`; make it a link to a folder
 outside the checkout if you want the results kept elsewhere. Stages rerun
-only when the content of their inputs changes. @SIGNOFFTIME@
+only when the content of their inputs changes.
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD and OpenSTA, KLayout, Yosys, Verilator, Python 3,
