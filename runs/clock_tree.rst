@@ -188,7 +188,10 @@ of sign-off adds 0.02 to 0.13 ns to the late maximum, and with it seed 3 of
 cdbad50 reaches 2.702 ns. A trunk laid by hand from the pin to the core's centre
 would replace the part of the tree where the rise of the closure layout sits,
 but no such trunk was tried at three channels, and its effect on the spread
-is not known.
+was not known then. Release 1.1 gave ``sbt`` the derivative's trunk, which
+took four draws of one commit to a latest pin of 1.741 to 1.802 ns (run record
+Closure of the four-channel derivative, section Clock trunk at three
+channels).
 
 Only the slow corner was measured, and four draws per commit give a rough
 spread, not a distribution. Why the tree builder places the root away from the
