@@ -84,6 +84,22 @@ Layout                    Setup, slow, ns    Hold, fast,  Worst hold into a macr
 ``sbt`` at 7d57a84        +0.712             +0.082       +0.084 (bank 2, ``A_DIN[25]``)
 ========================  =================  ===========  =========================================
 
+``make macro-hold`` on the closure runs gives the worst hold path into each
+macro at the fast corner, on sign-off's extraction:
+
+====  ========================================================  ========================================================
+Bank  ``sbt``                                                   ``sbt4``
+====  ========================================================  ========================================================
+0     +0.250 ns, ``A_DIN[54]`` from channel 1's integrator      +0.167 ns, ``A_DIN[43]`` from channel 0's integrator
+1     +0.249 ns, ``A_DIN[54]`` from channel 1's integrator      +0.168 ns, ``A_DIN[43]`` from channel 0's integrator
+2     +0.084 ns, ``A_DIN[25]`` from channel 0's integrator      +0.218 ns, ``A_WEN`` from ``write_enable[2]``
+3     +0.189 ns, ``A_DIN[31]`` from channel 0's integrator      +0.259 ns, ``A_ADDR[7]`` from ``write_enable[3]``
+4     +0.205 ns, ``A_ADDR[6]`` from ``u_voter.read_row[6]``     +0.242 ns, ``A_DIN[37]`` from channel 2's integrator
+5     +0.181 ns, ``A_ADDR[0]`` from ``write_enable[5]``         +0.241 ns, ``A_ADDR[7]`` from ``u_sample_in.dump_count[7]``
+6                                                               +0.217 ns, ``A_DIN[37]`` from channel 2's integrator
+7                                                               +0.122 ns, ``A_ADDR[7]`` from ``u_voter.read_row[7]``
+====  ========================================================  ========================================================
+
 At four channels the macros are no longer the worst hold endpoints: the
 worst is now channel 3's integrator into channel 2's (+0.092 ns), and every
 macro keeps 0.122 ns. At three channels the worst macro pin moved only from
