@@ -57,3 +57,5 @@ s3-sbt,signoff,0.918,,0.097,,,,,"sbt seed 3, macro hold 0.115, read registers 0.
 s4-sbt,signoff,0.545,,0.092,,,,,"sbt seed 4, macro hold 0.149, read registers 0.054 to 0.203, latest clk pin 1.757"
 rec-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff-record at 7d57a84 in a second checkout, trunk, SIGNOFF PASS with 29 checks, 64.08 mW, VDD 0.20% VSS 0.13%, every own check passes"
 rec-sbt4,signoff,0.979,,0.092,,0,1239100,,"sbt4 make signoff-record at 7d57a84 in a second checkout, SIGNOFF PASS with 29 checks, 79.38 mW, VDD 0.17% VSS 0.14%; the view check failed on one figure (model 13.9 to 16.9 ps pessimistic), passes with the safe-side bound of a86adaf"
+rel-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff at 3c81aae in a second checkout, DEF identical to the record run, SIGNOFF PASS with 30 checks (record compared), every own check passes"
+rel-sbt4,signoff,0.979,,0.092,,0,1239100,,"sbt4 make signoff at 3c81aae in a second checkout, DEF identical to the record run, SIGNOFF PASS with 30 checks (record compared), every own check passes including the view check"

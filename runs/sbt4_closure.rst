@@ -333,3 +333,17 @@ Current density                                worst 0.195 of the      worst 0.2
 Cells synthesized                              53,777                  65,638
 DRC and LVS                                    0 markers, LVS clean    0 markers, LVS clean
 =============================================  ======================  ======================
+
+With both levels' figures recorded in runs/signoff.csv, plain ``make signoff``
+and ``make signoff LEVEL=sbt4`` ran from empty build folders at commit 3c81aae,
+which adds the records and the view check's safe-side bound to 7d57a84, each in
+a second checkout with the lock beside it. They ran side by side and took 50
+(``sbt``) and 67 minutes (``sbt4``). Both rebuilt their layouts byte for byte,
+compared the record and ended::
+
+    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sbt4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed after both, the view check included. The commits after
+3c81aae change only documents and run records, and release 1.1 is tagged
+``v1.1`` on the last of them.
