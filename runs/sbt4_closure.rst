@@ -277,6 +277,27 @@ sign-off applies cannot reach a port, and the bench catches the other form
 in 11 of 12 runs (run record Verification, section Default-draw mutant 5).
 No test was added.
 
+CI
+--
+
+CI took 23 minutes (1,361 s on the previous landed commit), set by the ``sbt``
+leg, which ran the mutants after the flow. Three changes took out work that was done twice or waited without
+need. Sign-off's quick checks (lock, design, bench, and mutants or coverage)
+need no layout, so each leg now starts them beside the flow and collects them
+at the end. ``make test`` is no longer run in CI, because sign-off's bench
+makes the same 12 runs in the same simulator at each level. The floorplan
+check's bad inputs test the check rather than the layout, so they run at
+``sbt4`` only. Each target now prints its time. ``.ci/run`` in a clean clone
+of commit 5ebca17, with the machine otherwise idle, passed in 10.9 minutes::
+
+    ci: both levels in 653 s
+    ci: sbt: 13 passed, 0 failed in 653 s
+    ci: sbt4: 15 passed, 0 failed in 227 s
+
+The ``sbt`` leg is now set by ``history-figure-bad`` (531 s), which runs the
+history through both simulators on an RTL copy with one more read stage. The
+CI run of the previous landed commit took 1,361 s.
+
 View check
 ----------
 

@@ -117,9 +117,11 @@ Closed for release 1.1 (runs/sbt4_closure.rst):
   extraction after every whole sign-off (doc/integration.rst).
 - Mutant 5 of the default draw cannot reach a port in the form that sign-off
   applies (runs/verification.rst, section Default-draw mutant 5).
-- CI starts sign-off's quick checks beside the flow, runs the floorplan
-  check's bad inputs at one level, and leaves out `make test`, whose 12 runs
-  sign-off's bench already makes at each level.
+- CI. Sign-off's quick checks now start beside the flow, the floorplan
+  check's bad inputs run at one level, and `make test` is left out, because
+  sign-off's bench makes the same 12 runs at each level. `.ci/run` in a clean
+  clone of commit `5ebca17` took 10.9 minutes, against 23 before, with the
+  `sbt` leg set by the simulators' run of `history-figure-bad` (531 s).
 
 Open and known:
 
@@ -192,9 +194,13 @@ builds in `build/LEVEL`.
 The test command is `make ci`. Coverage and mutants run at one level each in
 CI because the RTL and the bench are shared, and the mutants take the longer
 runs, so they go with the released level; `make signoff` runs both at both
-levels. The build folder is `build/`; make it a link to a folder
-outside the checkout if you want the results kept elsewhere. Stages rerun
-only when the content of their inputs changes.
+levels. In a clean clone of commit `5ebca17`, with the machine otherwise idle,
+CI took 10.9 minutes on 15 cores: 10.9 for the `sbt` leg and 3.8 for the `sbt4`
+leg, each target's time printed in its log. The build folder is `build/`;
+make it a link to a folder outside the checkout if you want the results kept
+elsewhere. Stages rerun only when the content of their inputs changes. A
+whole `make signoff` took 50 minutes at `sbt` and 67 at `sbt4`, the two side
+by side on 15 cores.
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD and OpenSTA, KLayout, Yosys, Verilator, Python 3,
