@@ -402,8 +402,8 @@ carry register), which inverts the condition of the same register.
 Both changes were applied by hand at commit 2f25bbd to copies of
 ``rtl/sbt_nco.sv`` and ``rtl/sbt_channel.sv``, in which ``sbt_nco`` takes a
 parameter that only channel 0 (``INDEX`` 0) sets and that acts on arm 1 only.
-You can repeat the runs with ``make bench`` and ``make bench-poppy``, with
-``RTL_FILES`` set to the design's list with the two copies in place of the
+You can repeat the runs with ``make bench`` and the four-state simulator's
+bench target (tools/sim.mk), with ``RTL_FILES`` set to the design's list with the two copies in place of the
 originals and ``SIM_DIR`` set to a folder of their own. The runs gave these
 verdicts:
 
