@@ -184,21 +184,21 @@ sbt    7d57a84      0.123 to 0.175       0.078 to 0.104       0.050 to 0.068
 
 The smallest margin to either end went from 0.016 to 0.041 ns at four
 channels (bank 0, slow corner) and from 0.039 to 0.050 ns at three (bank 5,
-fast corner). By bank, on the final layouts, the two ends that bind are the
-latest register at the slow corner and the earliest at the fast corner:
+fast corner). By bank, on the final layouts, the read registers come after
+their ``A_CLK`` by, in ns:
 
-====  =================  =================
-Bank  ``sbt4``, ns       ``sbt``, ns
-====  =================  =================
-0     0.259 / 0.072      0.151 / 0.060
-1     0.250 / 0.068      0.137 / 0.054
-2     0.170 / 0.067      0.175 / 0.065
-3     0.143 / 0.058      0.175 / 0.065
-4     0.256 / 0.063      0.139 / 0.055
-5     0.215 / 0.065      0.128 / 0.050
-6     0.176 / 0.071
-7     0.232 / 0.095
-====  =================  =================
+====  =============  =============  =============  =============  =============  =============
+Bank  sbt4 slow      sbt4 typ       sbt4 fast      sbt slow       sbt typ        sbt fast
+====  =============  =============  =============  =============  =============  =============
+0     0.252-0.259    0.135-0.141    0.072-0.076    0.147-0.151    0.088-0.091    0.060-0.063
+1     0.243-0.250    0.130-0.134    0.068-0.072    0.131-0.137    0.078-0.082    0.054-0.057
+2     0.159-0.170    0.106-0.112    0.067-0.072    0.173-0.175    0.101-0.104    0.065-0.068
+3     0.137-0.143    0.091-0.095    0.058-0.061    0.171-0.175    0.100-0.104    0.065-0.068
+4     0.252-0.256    0.130-0.132    0.063-0.065    0.136-0.139    0.088-0.091    0.055-0.057
+5     0.200-0.215    0.114-0.123    0.065-0.070    0.123-0.128    0.080-0.085    0.050-0.054
+6     0.167-0.176    0.103-0.109    0.071-0.076
+7     0.225-0.232    0.141-0.146    0.095-0.098
+====  =============  =============  =============  =============  =============  =============
 
 Bank 0 of ``sbt4`` still comes within 0.041 ns of the late end, because its
 fast offset lies 0.18 ns under its slow one and the window is only 0.3 ns
