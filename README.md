@@ -31,7 +31,9 @@ layouts of commit `7d57a84`.
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Both levels were recorded by `make
+Release 1.1 is the design of commit `3c81aae`, at which both levels were
+signed off. The later commits change only documents and run records, and the
+tag `v1.1` marks the last of them. Both levels were recorded by `make
 signoff-record` and `make signoff-record LEVEL=sbt4` from empty build folders
 at commit `7d57a84`, each in a second checkout with the lock beside it, and
 both sign-off runs ended `SIGNOFF PASS` with 29 checks (runs/sbt4_closure.rst).
@@ -42,8 +44,7 @@ with the lock beside it, rebuilt both layouts byte for byte and ended:
     SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sbt4: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the record compared and every own check passing after each. The commits
-after `3c81aae` change only documents and run records.
+with the record compared and every own check passing after each.
 
 Every figure below comes from those runs, on the routed and extracted layout
 of commit `7d57a84`, unless another run is named. Timing, clock latency,
