@@ -13,14 +13,14 @@ SRAM_MODEL_DIR = $(firstword $(wildcard $(BUILD)/kit/sg13g2_sram/verilog) $(PDK_
 SIM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     tb/cells/sg13g2_slgcp_1.sv
-SIM_BENCH = model/sbt_model.sv tb/sbt_tb.sv
+SIM_BENCH = $(BENCH_FILES)
 SIM_FILES = $(SIM_MODELS) $(RTL_FILES) $(SIM_BENCH)
 SIM_EXE = $(SIM_DIR)/verilator/V$(SIM_TOP)
 
 .PHONY: bench bench-build bench-poppy
 
 # Source list shared by both simulators
-$(SIM_DIR)/files.f: $(SIM_FILES) FORCE
+$(SIM_DIR)/files.f: $(SIM_FILES) $(ECO_SOURCE_DONE) FORCE
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' +define+FUNCTIONAL +define+SBT_CHANNELS=$(CHANNELS) $(SIM_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
