@@ -221,3 +221,75 @@ Reset                     Effect
 Neither reset ever leaves the other side with part of a transfer: a
 configuration word is either applied whole by the core or not at all, and a
 snapshot is either taken whole or not at all.
+
+Loss-of-lock flags
+------------------
+
+The level ``sbt4_eco1`` (release 1.2, the four-channel block after functional
+ECO 1) adds a sticky loss-of-lock flag for each arm, so that a lock that falls
+and recovers between two reads of ``LOCK`` is still seen. Everything else in
+this document holds unchanged at that level. The levels ``sbt`` and ``sbt4``
+have no flags and read version 1.
+
+=============  ======  =====  ===  ==================================================================
+Register       Offset  Kind   Rst  Fields at ``sbt4_eco1``
+=============  ======  =====  ===  ==================================================================
+``ID``         0x000   RO          [31:16] 0x5342, [15:8] version 2, [7:0] ``CHANNELS``
+``STATUS``     0x00C   RW P   0    [0] CORE_RESET (RO), [1] CORE_WAS_RESET (write 1 to clear),
+                                   [2] MIRROR_VALID (RO), [8+2c] LOST_U and [9+2c] LOST_L of
+                                   channel c (write 1 to clear)
+=============  ======  =====  ===  ==================================================================
+
+The APB side takes a new snapshot of the status registers from the core
+every 600 ns or sooner (a status update). ``LOST_U`` of channel c is set at
+the ``pclk`` edge that takes an update in which ``LOCK_U`` of the channel is 0
+while the snapshot before it held 1, and in which the channel's ``FILL`` is
+above 0. ``LOST_L`` is set in the same way from ``LOCK_L``. A flag stays set
+until you write 1 to its bit of ``STATUS`` or ``presetn`` is asserted. Writing
+0 to a bit leaves it as it is. A lock changes at most once a dump (17.8 us),
+so every fall of a lock that the core held at a dump boundary reaches the
+snapshot and sets the flag. A read of ``STATUS`` returns the flags as they
+were before the edge that ends the read, so a flag set at that edge is shown
+by the next read.
+
+To collect the flags, read ``STATUS`` and write back the value that you read,
+which clears only the flags that you have seen. A fall of the same arm between
+the read and the write is cleared with it, so poll no faster than you need.
+
+A channel start (the dump event at which an enabled channel becomes active)
+clears its lock and its fill count at one core edge, so the update that shows
+the lock at 0 also shows ``FILL`` at 0 and sets nothing. The fill count leaves
+0 at the channel's first dump and never returns to 0 while the channel runs,
+so every real loss of lock is counted. A channel that you disable keeps its
+lock and fill count until it is enabled again.
+
+==========================================================  ====================================================
+Case at ``sbt4_eco1``                                       Outcome
+==========================================================  ====================================================
+A flag is set and a write clears it in one ``pclk`` cycle   The flag stays set.
+A write clears one flag while an update sets another        Each bit follows its own rule: the written one is
+                                                            cleared, the other is set.
+A read of ``STATUS`` in the cycle in which a flag is set    The read returns the flag at 0. The next read shows 1.
+Lock falls with ``FILL`` at 0                               No flag. This is the channel start, not a loss.
+Locked channel disabled, left idle, enabled again           No flag at the disable, while idle or at the channel
+                                                            start. A loss of lock after the start sets the flag.
+Both arms of a channel fall in one dump                     Both flags are set by the same update.
+Lock falls and recovers within one dump                     Not seen, because the lock changes only at a dump.
+==========================================================  ====================================================
+
+================================  ==============================================================================
+Reset at ``sbt4_eco1``            Effect on the flags
+================================  ==============================================================================
+``rst_n`` low                     No flag is set and none is cleared. The core reset clears the snapshot
+                                  through the core-reset flag, not through an update, and
+                                  ``CORE_WAS_RESET`` reports it. After the core leaves reset every lock
+                                  is 0, so the next update shows no fall.
+``presetn`` low                   Every flag is cleared. The snapshot starts again at 0, so the first update
+                                  after the release shows no fall. A lock that falls between the release and
+                                  that first update (the first snapshot period, about 600 ns) is not flagged,
+                                  because the APB side never saw it at 1.
+Access in the first cycle after   After ``presetn``: the access is answered as described under APB, a
+a reset ends                      ``STATUS`` read returns the flags at 0 and a write to it clears nothing.
+                                  After the core's internal reset ends: ``STATUS`` and ``ID`` answer with no
+                                  wait state and the flags are as they were before the core reset.
+================================  ==============================================================================
