@@ -1,10 +1,11 @@
 # Sampit-SBT build
 
 # Level
-# sbt is the released three-channel block and sbt4 the four-channel derivative. Each
-# level builds in a folder of its own, so both can be built side by side.
+# sbt is the released three-channel block and sbt4 the four-channel derivative. sbt4_eco1
+# is sbt4 after functional ECO 1, made on the routed sbt4 database. Each level builds in
+# a folder of its own, so levels can be built side by side.
 LEVEL = sbt
-LEVELS = sbt sbt4
+LEVELS = sbt sbt4 sbt4_eco1
 include flow/$(LEVEL).mk
 BUILD = build/$(LEVEL)
 STAMPS = $(BUILD)/stamps
@@ -14,17 +15,23 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sbt_top.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
 RESULTS = $(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
+PLACED = $(RESULTS)/$(if $(SBT_ECO_START),eco1_place,3_place)
 REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/$(LEVEL)/base
 CHANNELS = $(SBT_CHANNELS)
-FLOW_SETTINGS = flow/config.mk flow/$(LEVEL).mk
+FLOW_SETTINGS = flow/config.mk $(if $(SBT_ECO_START),flow/$(SBT_ECO_START).mk) flow/$(LEVEL).mk
 TRIAL_CHANNELS = 3 4 5
 PIN_ORDER = flow/sbt.pins
+
+RTL_FILES = $(call design_files,$(SBT_DESIGN_FILE))
+BENCH_FILES = $(call bench_files,$(SBT_DESIGN_FILE))
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+ECO_SOURCE = $(BUILD)/source
+ECO_SOURCE_DONE = $(if $(SBT_ECO_START),$(ECO_SOURCE)/applied.txt)
 
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
 
-RTL_FILES = $(call design_files,$(SBT_DESIGN_FILE))
 MACRO_LEF = $(KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 MACRO_SLOW_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 MACRO_FAST_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -55,20 +62,28 @@ all: synth-trial place groute check-floorplan
 # own checks split so that both levels take about as long. Sign-off's bench runs the
 # testbench's 12 runs at each level, so make test is not run again. Sign-off's quick
 # checks need no layout and start beside the flow.
+# The ECO level starts from the routed sbt4 database, so it runs after the sbt4 leg and
+# takes sbt4 on from its placement to the routed start. That start must equal the
+# release, which was built with 8 threads, and the thread count changes the layout, so
+# sbt4 and its ECO run with 8 threads and sbt with the other 7.
 CI_TARGETS = kit synth floorplan place groute check-floorplan equivalence early supply-check
 CI_TARGETS_sbt = withdrawn-test history-figure-bad em-check-bad
 CI_TARGETS_sbt4 = check-floorplan-bad history-latency history-latency-bad xprop-reset xprop-reset-bad
+CI_TARGETS_sbt4_eco1 = kit synth eco-start eco-start-bad place equivalence early supply-check xprop-reset
 CI_QUICK_sbt = lock,design,bench,mutants
 CI_QUICK_sbt4 = lock,design,bench,coverage
-CI_THREADS = 7
+CI_QUICK_sbt4_eco1 = lock,design,bench
+CI_THREADS_sbt = 7
+CI_THREADS_sbt4 = 8
 
 ci:
 	@mkdir -p build
-	@start=$$(date +%s); for level in $(LEVELS); do \
-	    echo "ci: $$level, log in build/ci_$$level.log"; \
-	    $(MAKE) --no-print-directory ci-level LEVEL=$$level THREADS=$(CI_THREADS) QUICK_JOBS=6 \
-	        > build/ci_$$level.log 2>&1 & \
-	done; wait; echo "ci: both levels in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	ci_level() { echo "ci: $$1, log in build/ci_$$1.log"; \
+	    $(MAKE) --no-print-directory ci-level LEVEL=$$1 THREADS=$$2 QUICK_JOBS=6 > build/ci_$$1.log 2>&1; }; \
+	ci_level sbt $(CI_THREADS_sbt) & \
+	{ ci_level sbt4 $(CI_THREADS_sbt4); ci_level sbt4_eco1 $(CI_THREADS_sbt4); } & \
+	wait; echo "ci: every level in $$(( $$(date +%s) - start )) s"
 	@failed=0; for level in $(LEVELS); do \
 	    cat build/ci_$$level.log; \
 	    tail -1 build/ci_$$level.log | grep -q "^ci: $$level: [0-9]* passed, 0 failed in [0-9]* s$$" || failed=1; \
@@ -82,7 +97,7 @@ ci-level:
 	echo "ci: $(LEVEL): signoff-quick ($(CI_QUICK_$(LEVEL))) beside the flow, log in $(BUILD)/ci_quick.log"; \
 	$(MAKE) --no-print-directory signoff-quick QUICK_CHECKS=$(CI_QUICK_$(LEVEL)) > $(BUILD)/ci_quick.log 2>&1 & \
 	quick=$$!; \
-	for target in $(CI_TARGETS) $(CI_TARGETS_$(LEVEL)); do \
+	for target in $(if $(SBT_ECO_START),,$(CI_TARGETS)) $(CI_TARGETS_$(LEVEL)); do \
 	    echo "ci: $(LEVEL): $$target"; begin=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
@@ -94,6 +109,34 @@ ci-level:
 	if [ -n "$$missed" ]; then echo "ci: $(LEVEL): failed:$$missed"; fi; \
 	echo "ci: $(LEVEL): $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
+
+# Patched sources of an ECO level
+# An ECO level's RTL, bench and model are the frozen ones with eco/*.patch applied, in
+# a copy in its build folder, so that the frozen files stay as they are.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE_DONE)
+	@test -n "$(SBT_ECO_START)" || { echo "eco-source: $(LEVEL) is not an ECO level"; exit 1; }
+	@cat $(ECO_SOURCE_DONE)
+
+$(ECO_SOURCE)/applied.txt: $(STAMPS)/eco-source.inputs
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -R rtl tb model $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || \
+	        { echo "eco-source: FAIL $$patch does not apply"; exit 1; }; \
+	    echo "eco-source: $$patch applied to $(ECO_SOURCE)"; \
+	done > $@.new
+	@mv $@.new $@
+
+$(STAMPS)/eco-source.inputs: FORCE
+	@flow/hash_inputs.sh $@ $$(find rtl tb model -type f | sort) $(ECO_PATCHES)
+
+ifneq ($(SBT_ECO_START),)
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_SOURCE)/applied.txt ;
+endif
 
 # Kit copy without the withdrawn macro
 kit: $(KIT_MANIFEST)
@@ -114,7 +157,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 	    { tail -5 $(SYNTH_DIR)/synth.log; exit 1; }
 	@$(OUTLINE) $@ | head -2
 
-$(STAMPS)/synth.inputs: $(KIT_MANIFEST) FORCE
+$(STAMPS)/synth.inputs: $(KIT_MANIFEST) $(ECO_SOURCE_DONE) FORCE
 	@flow/hash_inputs.sh $@ $(RTL_FILES) constraints/sbt.sdc tools/synth.tcl $(KIT_MANIFEST) \
 	    -- CHANNELS=$(CHANNELS) '$(SYNTH_DONT_USE)' '$(SYNTH_VERSION)'
 
@@ -143,6 +186,7 @@ $(FLOORPLAN_DIR)/outline.txt: $(SYNTH_NETLIST) flow/outline.py flow/scan_cells.t
 	@mkdir -p $(FLOORPLAN_DIR)
 	@$(OUTLINE) $(SYNTH_NETLIST) > $@
 
+ifeq ($(SBT_ECO_START),)
 # Floorplan, scan swap, pins, macros and power grid
 floorplan: $(RESULTS)/2_floorplan.def
 
@@ -193,6 +237,8 @@ $(BUILD)/groute/judge.txt: $(STAMPS)/groute.inputs
 $(STAMPS)/groute.inputs: $(RESULTS)/3_place.def FORCE
 	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb flow/fastroute.tcl flow/groute_judge.tcl -- '$(PNR_VERSION)'
 
+endif
+
 # Clock tree, timing repair and the clock check
 # $(1) database, $(2) constraints, $(3) optional parasitics.
 check_clock = env SBT_ODB=$(1) SBT_SDC=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(if $(3),SBT_SPEF=$(3)) \
@@ -210,6 +256,7 @@ for corner in slow fast; do \
 done
 endef
 
+ifeq ($(SBT_ECO_START),)
 cts: $(RESULTS)/4_cts.def
 
 $(RESULTS)/4_cts.def: $(STAMPS)/cts.inputs
@@ -257,6 +304,84 @@ $(RESULTS)/5_route.odb.done: $(STAMPS)/route.inputs
 
 $(STAMPS)/route.inputs: $(RESULTS)/5_1_grt.odb.done FORCE
 	@flow/hash_inputs.sh $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/route.mk -- '$(ORFS)' '$(PNR_VERSION)'
+
+else
+# Start of the ECO
+# The start is the routed database that make rebuilds for the released level from the
+# frozen sources. It must equal the release byte for byte, or the ECO stops before any
+# edit, because a rebuilt start that differs would make the ECO a new implementation.
+ECO_START_RESULTS = build/$(SBT_ECO_START)/flow/results/ihp-sg13g2/$(SBT_ECO_START)/base
+ECO_CHECKSUMS = eco/$(SBT_ECO_START)_start.sha256
+ECO_WORK = $(BUILD)/eco
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+.PHONY: eco-start eco-start-bad eco-checksums
+
+eco-start:
+	@echo "eco-start: rebuilding $(SBT_ECO_START) from the frozen sources"
+	@$(MAKE) --no-print-directory LEVEL=$(SBT_ECO_START) SBT_ECO_START= gds
+	@flow/eco_start.sh $(ECO_CHECKSUMS) $(ECO_START_RESULTS)
+
+eco-start-bad:
+	@mkdir -p $(ECO_WORK)/start-bad
+	@echo "$@: the start check must refuse a start with one cell moved by 0.48 um"
+	@perl -pe 'if (!$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 480) . " "/e) { $$moved = 1 }' \
+	    $(ECO_START_RESULTS)/6_final.def > $(ECO_WORK)/start-bad/6_final.def
+	@cp $(ECO_START_RESULTS)/6_final.v $(ECO_WORK)/start-bad/6_final.v
+	@if cmp -s $(ECO_START_RESULTS)/6_final.def $(ECO_WORK)/start-bad/6_final.def; then \
+	    echo "$@: FAIL, the changed start is the same as the rebuilt one"; exit 1; fi
+	@if flow/eco_start.sh $(ECO_CHECKSUMS) $(ECO_WORK)/start-bad > $(ECO_WORK)/start-bad/check.log 2>&1; then \
+	    cat $(ECO_WORK)/start-bad/check.log; echo "$@: FAIL, the check passed a changed start"; exit 1; fi
+	@cat $(ECO_WORK)/start-bad/check.log
+	@grep -q "^eco-start: FAIL 6_final.def differs" $(ECO_WORK)/start-bad/check.log || \
+	    { echo "$@: FAIL, the check failed for another reason"; exit 1; }
+	@echo "$@: pass, the check stopped the ECO on the changed start"
+
+# Checksums of the released start, written once from the release
+eco-checksums:
+	@$(MAKE) --no-print-directory LEVEL=$(SBT_ECO_START) SBT_ECO_START= gds
+	@{ echo "# Routed $(SBT_ECO_START) database of release 1.1, the start of the ECO of level $(LEVEL)"; \
+	    echo "# Generated by make eco-checksums LEVEL=$(LEVEL) from the rebuilt start"; \
+	    cd $(ECO_START_RESULTS) && sha256sum 6_final.def 6_final.v; } > $(ECO_CHECKSUMS)
+	@cat $(ECO_CHECKSUMS)
+
+# Edit, placement of the new cells and incremental global route
+# The edit starts from the start's final database and never from its own results.
+ECO_FILL_CELLS = $(call config_value,FILL_CELLS)
+eco_env = SBT_ROOT=$(CURDIR) SBT_CHANNELS=$(SBT_CHANNELS) SBT_PCLK_CHAIN=$(call config_value,SBT_PCLK_CHAIN) \
+    MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+    SBT_CLOCK_LAYERS=$(SBT_CLOCK_LAYERS) SBT_FILL_CELLS="$(ECO_FILL_CELLS)" SBT_ECO_GUIDES=$(PLACED).guide
+
+place: $(PLACED).def
+
+$(PLACED).def: $(STAMPS)/eco-edit.inputs
+	@mkdir -p $(RESULTS) $(ECO_WORK)
+	@echo "eco-edit: log in $(ECO_WORK)/edit.log"
+	@env $(eco_env) SBT_START_ODB=$(ECO_START_RESULTS)/6_final.odb SBT_ECO_ODB=$(PLACED).odb \
+	    SBT_ECO_LIST=$(ECO_WORK)/changes.txt $(call pnr_script,flow/eco1_edit.tcl) > $(ECO_WORK)/edit.log 2>&1 || \
+	    { tail -20 $(ECO_WORK)/edit.log; exit 1; }
+	@grep "^eco1_edit:" $(ECO_WORK)/edit.log | grep -v "^eco1_edit: placed"
+	@env SBT_ODB=$(PLACED).odb SBT_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(ECO_WORK)/edit_def.log 2>&1
+
+$(STAMPS)/eco-edit.inputs: eco-start FORCE
+	@flow/hash_inputs.sh $@ $(ECO_START_RESULTS)/6_final.odb flow/eco1_edit.tcl flow/fastroute.tcl flow/config.mk \
+	    -- '$(eco_env)' '$(PNR_VERSION)'
+
+# Detailed route, antennas and fill
+route: $(RESULTS)/5_route.odb.done
+
+$(RESULTS)/5_route.odb.done: $(STAMPS)/eco-route.inputs
+	@echo "eco-route: log in $(ECO_WORK)/route.log"
+	@env $(eco_env) SBT_ECO_PLACED=$(PLACED).odb SBT_ECO_ROUTED=$(RESULTS)/5_route.odb \
+	    SBT_ECO_DRC=$(ECO_WORK)/route_drc.rpt $(call pnr_script,flow/eco1_route.tcl) > $(ECO_WORK)/route.log 2>&1 || \
+	    { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	@cp $(ECO_START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	@grep -h "DRT-0199\|ANT-0002\|ANT-0001\|DPL-0001\|^eco1_route" $(ECO_WORK)/route.log | tail -4
+	@touch $@
+
+$(STAMPS)/eco-route.inputs: $(PLACED).def FORCE
+	@flow/hash_inputs.sh $@ $(PLACED).odb $(PLACED).guide $(ECO_START_RESULTS)/5_route.sdc flow/eco1_route.tcl \
+	    -- '$(eco_env)' '$(PNR_VERSION)'
+endif
 
 # Final database, DEF, netlist, parasitics and the merged GDS
 gds: $(RESULTS)/6_final.gds.done
@@ -574,11 +699,11 @@ macro-hold-bad:
 # Floorplan and scan check of the placed design
 # $(1) pin order, $(2) DEF if not the placed one.
 check_floorplan = env SBT_CONFIG="$(FLOW_SETTINGS)" SBT_SCAN_CELLS=flow/scan_cells.txt SBT_PIN_ORDER=$(1) \
-    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(or $(2),$(RESULTS)/3_place.def) \
+    SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(or $(2),$(PLACED).def) \
     SBT_STD_AREA=$$(sed -n 's/^SBT_STD_AREA = //p' $(FLOORPLAN_DIR)/outline.txt) \
     $(OPENROAD) flow/check_floorplan.tcl
 
-check-floorplan: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
+check-floorplan: $(PLACED).def $(FLOORPLAN_DIR)/outline.txt
 	@$(call check_floorplan,$(PIN_ORDER)) > $(FLOORPLAN_DIR)/check.log 2>&1; \
 	    status=$$?; grep "^check" $(FLOORPLAN_DIR)/check.log; exit $$status
 
@@ -626,26 +751,26 @@ $(BUILD)/equivalence/pass: $(STAMPS)/equivalence.inputs
 	@set -e; folder=$$(realpath $(BUILD))/equivalence; \
 	rm -rf $$folder; mkdir -p $$folder/in; \
 	echo "equivalence: placed netlist against the RTL in $$folder"; \
-	env SBT_ODB=$(RESULTS)/3_place.odb SBT_NETLIST=$$folder/in/placed.v \
+	env SBT_ODB=$(PLACED).odb SBT_NETLIST=$$folder/in/placed.v \
 	    $(call pnr_script,flow/write_netlist.tcl) > $$folder/netlist.log 2>&1; \
 	cp -R $(SYNTH_DIR)/stages $$folder/in/stages; \
 	( $(call equivalence,$$folder,$(realpath $(MACRO_SLOW_LIB)),$(abspath $(RTL_FILES)),CHANNELS=$(CHANNELS)) ) || \
 	    { tail -5 $$folder/equivalence.log; exit 1; }; \
 	tail -3 $$folder/equivalence.log | tee $@
 
-$(STAMPS)/equivalence.inputs: $(RESULTS)/3_place.def FORCE
-	@flow/hash_inputs.sh $@ $(RESULTS)/3_place.odb $(RTL_FILES) flow/write_netlist.tcl tools/flow.mk \
+$(STAMPS)/equivalence.inputs: $(PLACED).def FORCE
+	@flow/hash_inputs.sh $@ $(PLACED).odb $(RTL_FILES) flow/write_netlist.tcl tools/flow.mk \
 	    -- CHANNELS=$(CHANNELS) '$(EQUIVALENCE_VERSION)'
 
 # Sign-off on the placed design
-early: $(RESULTS)/3_place.def
-	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+early: $(PLACED).def
+	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/signoff/early
 
 # Bench, coverage and mutants through sign-off, in a folder of their own
 QUICK_CHECKS = lock,design,bench,coverage,mutants
 QUICK_JOBS = 8
 
-signoff-quick:
+signoff-quick: $(ECO_SOURCE_DONE)
 	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --only $(QUICK_CHECKS) --out $(BUILD)/signoff/quick -j $(QUICK_JOBS)
 
 # Supply feed points under the chip's TopMetal2 straps
@@ -672,13 +797,14 @@ supply-check:
 # Every check runs even after a failure, so that one run lists every miss. Only a
 # SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
 SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan port-report port-report-bad \
-    macro-hold macro-hold-bad withdrawn-test views-check
+    macro-hold macro-hold-bad withdrawn-test views-check $(if $(SBT_ECO_START),eco-start-bad)
 SIGNOFF_ARGS = -j 12
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
 signoff signoff-record:
 	@echo "$@: cleaning $(BUILD) and building $(LEVEL) from synthesis to the views"
 	@$(MAKE) --no-print-directory clean
+	@$(if $(SBT_ECO_START),$(MAKE) --no-print-directory LEVEL=$(SBT_ECO_START) SBT_ECO_START= clean)
 	@$(MAKE) --no-print-directory gds views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
