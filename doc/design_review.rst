@@ -117,3 +117,36 @@ D4    The sign-off design file names ``sbt_top`` with no        High      One de
 D5    At about 82 mW a TopMetal2 strap fed from one end drops   Low       The integration notes of the derivative state that its    Supply check and sign-off ``ir`` at ``sbt4``;
       about 11.8 mV of the chip's 12 mV share.                            straps are fed from both ends (about 2.9 mV).             integration notes
 ====  ========================================================  ========  ========================================================  =============================================
+
+Functional ECO 1 review
+-----------------------
+
+The plan of functional ECO 1 (loss-of-lock flags on the released ``sbt4``
+database) was read against the requirements, the plan and the released
+``sbt4`` as built, for faults in operation, at resets and mode changes, and
+against the sign-off rules for an ECO.
+
+====  ========================================================  ========  ========================================================  =============================================
+ID    Failing case                                              Severity  Fix                                                       Covered by
+====  ========================================================  ========  ========================================================  =============================================
+E1    Copying the fan-in cones of the changed read data         High      The change is made at the existing read data register     Sign-off ``equiv`` and ``frozen`` at
+      registers from the patched synthesis brings each bit's              inputs: bits 8 to 15 take the old input or a ``STATUS``   ``sbt4_eco1``, with the frozen figures in the
+      whole read selection (about 176 register bits, 150 to               read of the flag, bits 8 and 9 change for the ID          ECO's run record (runs/sbt4_eco1.rst)
+      250 cells added, 100 removed, 180 nets rerouted), and               version, and the decode takes the APB inputs behind
+      joining its leaves by name loads the APB port nets.                 their port buffers. Size goals come from a trial run of
+                                                                          the ECO script with a written margin.
+E2    The start is whatever make rebuilds, so a tool, kit or    Medium    The lock holds the released constraints, flow scripts,    ``make eco-start`` (the checksums in
+      flow change, or a placement seed left in the                        synthesis script and design files. The checksums of the   eco/sbt4_start.sha256), seen to stop on a
+      environment, rebuilds ``sbt4`` differently and the                  release's routed DEF and netlist are committed, and the   changed start by ``make eco-start-bad``;
+      frozen check compares against that new start.                       ECO stops before any edit when the rebuilt start          ``make signoff LEVEL=sbt4`` rebuilding the
+                                                                          differs.                                                  release byte for byte
+E3    Re-enabling a locked channel sets its flags at a time     Low       A flag is set only by an update that also shows the       ``test=enable`` at ``sbt4_eco1``
+      software cannot predict, because the channel start                  channel's fill count above 0. The channel start clears
+      clears the held lock and the next snapshot shows a                  lock and fill count at one edge, and the count never
+      fall.                                                               returns to 0 while the channel runs.
+====  ========================================================  ========  ========================================================  =============================================
+
+Also taken into the interface description: a fall within the first snapshot
+period after an APB reset is not flagged. New flag registers join ``pclk``
+leaf buffers only within the fanout limit of 8, and the new leaf buffer is
+listed in the frozen table.
