@@ -248,9 +248,10 @@ above 0. ``LOST_L`` is set in the same way from ``LOCK_L``. A flag stays set
 until you write 1 to its bit of ``STATUS`` or ``presetn`` is asserted. Writing
 0 to a bit leaves it as it is. A lock changes at most once a dump (17.8 us),
 so every fall of a lock that the core held at a dump boundary reaches the
-snapshot and sets the flag. A read of ``STATUS`` returns the flags as they
-were before the edge that ends the read, so a flag set at that edge is shown
-by the next read.
+snapshot and sets the flag. Like every response, a ``STATUS`` access is
+decided at the edge that ends its setup phase: a read returns the flags as
+they were just before that edge, and a write clears at that edge. A flag set
+at that edge is therefore shown by the next read.
 
 To collect the flags, read ``STATUS`` and write back the value that you read,
 which clears only the flags that you have seen. A fall of the same arm between
@@ -266,10 +267,12 @@ lock and fill count until it is enabled again.
 ==========================================================  ====================================================
 Case at ``sbt4_eco1``                                       Outcome
 ==========================================================  ====================================================
-A flag is set and a write clears it in one ``pclk`` cycle   The flag stays set.
+A flag is set at the edge that ends the setup phase of a    The flag stays set.
+write of 1 to it
 A write clears one flag while an update sets another        Each bit follows its own rule: the written one is
                                                             cleared, the other is set.
-A read of ``STATUS`` in the cycle in which a flag is set    The read returns the flag at 0. The next read shows 1.
+A flag is set at the edge that ends the setup phase of a    The read returns the flag at 0. The next read shows 1.
+read of ``STATUS``
 Lock falls with ``FILL`` at 0                               No flag. This is the channel start, not a loss.
 Locked channel disabled, left idle, enabled again           No flag at the disable, while idle or at the channel
                                                             start. A loss of lock after the start sets the flag.
@@ -283,7 +286,9 @@ Reset at ``sbt4_eco1``            Effect on the flags
 ``rst_n`` low                     No flag is set and none is cleared. The core reset clears the snapshot
                                   through the core-reset flag, not through an update, and
                                   ``CORE_WAS_RESET`` reports it. After the core leaves reset every lock
-                                  is 0, so the next update shows no fall.
+                                  is 0, so the next update shows no fall. A fall that the core made less
+                                  than one snapshot period (about 600 ns) before ``rst_n`` fell may be
+                                  flagged or not, depending on whether its update completed.
 ``presetn`` low                   Every flag is cleared. The snapshot starts again at 0, so the first update
                                   after the release shows no fall. A lock that falls between the release and
                                   that first update (the first snapshot period, about 600 ns) is not flagged,
