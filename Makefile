@@ -364,7 +364,8 @@ $(PLACED).def: $(STAMPS)/eco-edit.inputs
 	@grep "^eco1_edit:" $(ECO_WORK)/edit.log | grep -v "^eco1_edit: placed"
 	@env SBT_ODB=$(PLACED).odb SBT_DEF=$@ $(call pnr_script,flow/write_def.tcl) > $(ECO_WORK)/edit_def.log 2>&1
 
-$(STAMPS)/eco-edit.inputs: eco-start FORCE
+# The patched synthesis comes first, because sign-off proves the ECO against it.
+$(STAMPS)/eco-edit.inputs: eco-start $(KIT_MANIFEST) $(SYNTH_NETLIST) FORCE
 	@flow/hash_inputs.sh $@ $(ECO_START_RESULTS)/6_final.odb flow/eco1_edit.tcl flow/fastroute.tcl flow/config.mk \
 	    -- '$(eco_env)' '$(PNR_VERSION)'
 
