@@ -782,7 +782,9 @@ signoff-quick: $(ECO_SOURCE_DONE)
 CHIP_STRAP_PITCH = 151.2
 CHIP_STRAP_WIDTH = 10
 CHIP_STRAP_OFFSET = 37.8
-supply_points = python3 scripts/supply_points.py --config $(FLOW_SETTINGS) --pitch $(CHIP_STRAP_PITCH) \
+# An ECO level keeps its start's die and grid, so it keeps the start's supply file.
+SUPPLY_SETTINGS = $(if $(SBT_ECO_START),flow/config.mk flow/$(SBT_ECO_START).mk,$(FLOW_SETTINGS))
+supply_points = python3 scripts/supply_points.py --config $(SUPPLY_SETTINGS) --pitch $(CHIP_STRAP_PITCH) \
     --width $(CHIP_STRAP_WIDTH) --offset $(CHIP_STRAP_OFFSET) --output $(1)
 
 supply:
