@@ -842,7 +842,7 @@ mkdir -p $(dir $(2)) && env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(1) SB
     { tail -5 $(2).log; exit 1; }
 endef
 
-$(PICTURES)/place.png: $(RESULTS)/3_place.def flow/picture.tcl
+$(PICTURES)/place.png: $(PLACED).def flow/picture.tcl
 	@$(call picture,$<,$@,layout,1200)
 	@echo "pictures: $@"
 

@@ -18,7 +18,7 @@ UNITS = [
     ("channel", None, None, None),
     ("voter", "voter and history mux", "#8c564b", r"u_(voter|history)\."),
     ("records", "records", "#d4b000", r"u_records\."),
-    ("apb", "APB and crossings", "#7b3fa0", r"u_(apb|cdc)\."),
+    ("apb", "APB and crossings", "#7b3fa0", r"(u_(apb|cdc)\.|eco1_)"),
 ]
 CHANNEL_COLORS = ["#0072b2", "#009e73", "#d55e00", "#56b4e9", "#117733"]
 
