@@ -430,3 +430,46 @@ The power grid is that of ``sbt`` over the larger core. At about 82 mW the
 chip's TopMetal2 straps carry about 6.2 mA each across the 2,597 um width, so
 the straps over the derivative must be fed from both ends (integration
 notes).
+
+Functional ECO 1: loss-of-lock flags
+------------------------------------
+
+``sbt4_eco1`` is ``sbt4`` with a sticky loss-of-lock flag for each arm in
+``STATUS`` and version 2 in ``ID`` (interface description, section
+Loss-of-lock flags). The flags live in the ``pclk`` domain beside
+``CORE_WAS_RESET`` and are fed from the status snapshot, so no crossing
+changes and the core domain is untouched. An arm's flag is set by a snapshot
+update that shows its lock at 0 where the snapshot held 1, qualified by the
+channel's fill count above 0, because a channel start clears lock and fill
+count at one core edge. A lock changes at most once a dump (17.8 us) and the
+snapshot repeats within about 600 ns, so every fall reaches the snapshot.
+
+The change is made on the released routed ``sbt4`` database, not by a new
+implementation. The frozen RTL, bench, constraints, synthesis and flow scripts
+of ``sbt4`` stay as they are, so that make rebuilds the release, and the ECO
+stops before any edit unless the rebuilt ``6_final.def`` and ``6_final.v``
+match the release's checksums (eco/sbt4_start.sha256). The RTL, bench and
+model changes are patches in eco/, which make applies to a copy in the build
+folder. The patched RTL is synthesized by the frozen synthesis script for the
+equivalence check.
+
+=====================  ==========================================================
+Part                   Where it is made
+=====================  ==========================================================
+Flag registers         Eight scan flops beside the APB slave, on ``pclk`` leaves
+                       within the fanout limit of 8, one new leaf buffer, spliced
+                       into the ``pclk`` chain (720 to 728 registers)
+Decode                 ``STATUS`` and ``ID`` reads and ``STATUS`` writes, from the
+                       APB inputs behind their port buffers and the ready register
+Read data              At each read data register input 8 to 15: the old input, or
+                       a ``STATUS`` read and the flag. Bit 8 cleared and bit 9 set
+                       on an ``ID`` read
+Placement and routing  New cells legalized with every old cell locked, then
+                       incremental global and detailed routing, antennas and fill
+=====================  ==========================================================
+
+Its sign-off configuration carries the locked limits of ``sbt4``, a frozen
+table against the released DEF (pins, pin order, outline, placement and clock
+tree) and goals on the change's size from a trial run of the ECO script with
+20% margin: at most 102 cells added, 264 nets rerouted, and no cell removed
+or moved.

@@ -33,3 +33,20 @@ sbt4,setup_slack_ns,0.979343
 sbt4,synth_cells,65638
 sbt4,timed_endpoints,44453
 sbt4,wire_length_um,4.76855e+06
+sbt4_eco1,bench_cycles_per_sample,4
+sbt4_eco1,bench_full_history_from_ns,1.82888e+07
+sbt4_eco1,bench_full_history_to_ns,1.85738e+07
+sbt4_eco1,bench_history_read_cycles,4
+sbt4_eco1,cell_area_um2,1.24041e+06
+sbt4_eco1,core_area_um2,4.49568e+06
+sbt4_eco1,die_area_um2,4.58994e+06
+sbt4_eco1,excepted_endpoints,6686
+sbt4_eco1,exceptions,10
+sbt4_eco1,hold_slack_ns,0.092534
+sbt4_eco1,max_delays_ns,68.7
+sbt4_eco1,period_ns,8.7
+sbt4_eco1,power_mw,79.407
+sbt4_eco1,setup_slack_ns,0.97219
+sbt4_eco1,synth_cells,65736
+sbt4_eco1,timed_endpoints,44501
+sbt4_eco1,wire_length_um,4.78523e+06
