@@ -9,9 +9,12 @@ Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
 the chip. This guide gives what you need to place the block, feed it, clock
 it, test it and time it.
 
-Release 1.1 ships this block, ``sbt``, and its four-channel derivative,
-``sbt4``, both signed off at one commit. Section Four-channel derivative
-gives what differs at ``sbt4``. Since release 1.0, ``sbt`` takes ``clk``
+Release 1.2 ships this block, ``sbt``, its four-channel derivative,
+``sbt4``, and ``sbt4_eco1``, which is ``sbt4`` with sticky loss-of-lock flags
+added by a functional ECO, all three signed off at one commit. Section
+Four-channel derivative gives what differs at ``sbt4``, and section
+Loss-of-lock flags at sbt4_eco1 what changes for you at ``sbt4_eco1``.
+``sbt`` and ``sbt4`` are the designs of release 1.1. Since release 1.0, ``sbt`` takes ``clk``
 through a designed trunk, hold into its macros is repaired with more margin
 and its read registers are aligned at two corners, so its layout and clock
 figures changed (run record Closure of the four-channel derivative).
@@ -694,3 +697,41 @@ Open points
   falling ``rec_ready`` than the block's own timing in OpenROAD, because the
   two timers resolve a cell's state-dependent arcs differently. The model is
   the safe side of the two (section Checking the views).
+
+Loss-of-lock flags at sbt4_eco1
+-------------------------------
+
+``sbt4_eco1`` is the routed ``sbt4`` with 85 cells added by a functional ECO
+(run record Functional ECO 1 on the four-channel block). Build its views with
+``make gds views LEVEL=sbt4_eco1``, in ``build/sbt4_eco1/views``, and check
+them with ``make views-check LEVEL=sbt4_eco1``. The make target rebuilds
+``sbt4`` first and stops unless it matches release 1.1.
+
+=====================================  ==========================================================
+Item                                   At ``sbt4_eco1``
+=====================================  ==========================================================
+Outline, pins, layers, supply straps   As ``sbt4``. The abstract ``sbt_top.lef`` is the same file.
+Supply feed points                     As ``sbt4`` (signoff/sbt4.supply.toml)
+``ID``                                 Version 2 (``0x53420204``)
+``STATUS``                             Bits 8 to 15 hold ``LOST_U`` and ``LOST_L`` of each channel
+                                       (interface description, section Loss-of-lock flags)
+Scan                                   Chain 7 on ``pclk`` holds 728 registers, 8 more than at
+                                       ``sbt4``. The other seven chains are unchanged.
+Timing models and constraints          New files, see below
+Power, typical corner                  79.41 mW (79.37 mW at ``sbt4``), static drop VDD 0.17% and
+                                       VSS 0.14% as at ``sbt4``
+=====================================  ==========================================================
+
+Software that reads the flags should read ``STATUS`` and write back the value
+that it read, which clears only the flags that it has seen.
+
+Take the new timing views and constraints, because the decode of the flags
+loads the APB inputs. On the block's own timing at the slow corner the worst
+APB input setup slack falls from 3.719 ns to 3.070 ns (``apb_paddr[9]``,
+through the decode beside the north pins), and the timing model asks up to
+0.82 ns more setup of ``apb_psel`` than at ``sbt4``, well inside the 10 ns
+budget. APB input hold at the fast corner is 0.509 ns (0.512 ns at ``sbt4``),
+and every other port group is within 7 ps of ``sbt4``. The mean ``pclk``
+arrival in the constraints is 1.233 ns at the slow corner (1.232 ns at
+``sbt4``), and ``clk``'s is unchanged. These figures come from the record
+run of ``sbt4_eco1`` at commit 4896cf1 (``make port-report`` and the views).
