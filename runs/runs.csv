@@ -61,3 +61,6 @@ rel-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff at 3c81aae in a second
 rel-sbt4,signoff,0.979,,0.092,,0,1239100,,"sbt4 make signoff at 3c81aae in a second checkout, DEF identical to the record run, SIGNOFF PASS with 30 checks (record compared), every own check passes including the view check"
 eco1-trial,eco,0.972,,0.093,,0,1240405,,"sbt4_eco1 first routed ECO at c808ed6: 85 cells added, 220 nets rerouted, timing and frozen checks pass; the first try failed slew on a nor4_1 of the high address bits (3.989 ns, limit 2.507) and got two buffers"
 rec-sbt4_eco1,signoff,0.972,,0.093,,0,1240405,,"sbt4_eco1 make signoff-record at 4896cf1 in a second checkout, SIGNOFF PASS with 30 checks, 79.41 mW, VDD 0.17% VSS 0.14%; own checks pass but the supply check (header named the ECO level's settings, mended in 4f4b535)"
+rel12-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff at 7d534aa in a second checkout, DEF identical to release 1.1, SIGNOFF PASS with 30 checks (record compared), every own check passes"
+rel12-sbt4,signoff,0.979,,0.092,,0,1239100,,"sbt4 make signoff at 7d534aa in a second checkout, DEF and netlist identical to release 1.1, SIGNOFF PASS with 30 checks (record compared), every own check passes"
+rel12-sbt4_eco1,signoff,0.972,,0.093,,0,1240405,,"sbt4_eco1 make signoff at 7d534aa in a second checkout, start matched, ECO DEF identical to the record run, SIGNOFF PASS with 31 checks (record compared), every own check passes; a first try beside the other two levels was killed for lack of memory"

@@ -172,6 +172,11 @@ What failed on the way
   header names the settings files, and the ECO level passed its own file too.
   An ECO level now checks its start's supply file against its start's
   settings (commit 4f4b535). The points themselves were the same.
+* The first release run of ``sbt4_eco1`` ran beside those of ``sbt`` and
+  ``sbt4``. The three sign-off runs together needed more than the machine's
+  47 GB, and the kernel stopped the ECO level's run 15 minutes into sign-off.
+  It was run again from an empty build folder once the other two had passed
+  their heaviest checks.
 
 Not run
 -------
