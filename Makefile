@@ -2,10 +2,11 @@
 
 # Level
 # sbt is the released three-channel block and sbt4 the four-channel derivative. sbt4_eco1
-# is sbt4 after functional ECO 1, made on the routed sbt4 database. Each level builds in
-# a folder of its own, so levels can be built side by side.
+# is sbt4 after functional ECO 1, made on the routed sbt4 database, and sbt4_compact is
+# the same function laid out from the start in the chip's smaller slot. Each level builds
+# in a folder of its own, so levels can be built side by side.
 LEVEL = sbt
-LEVELS = sbt sbt4 sbt4_eco1
+LEVELS = sbt sbt4 sbt4_eco1 sbt4_compact
 include flow/$(LEVEL).mk
 BUILD = build/$(LEVEL)
 STAMPS = $(BUILD)/stamps
@@ -20,13 +21,14 @@ REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/$(LEVEL)/base
 CHANNELS = $(SBT_CHANNELS)
 FLOW_SETTINGS = flow/config.mk $(if $(SBT_ECO_START),flow/$(SBT_ECO_START).mk) flow/$(LEVEL).mk
 TRIAL_CHANNELS = 3 4 5
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 PIN_ORDER = flow/sbt.pins
 
 RTL_FILES = $(call design_files,$(SBT_DESIGN_FILE))
 BENCH_FILES = $(call bench_files,$(SBT_DESIGN_FILE))
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 ECO_SOURCE = $(BUILD)/source
-ECO_SOURCE_DONE = $(if $(SBT_ECO_START),$(ECO_SOURCE)/applied.txt)
+ECO_SOURCE_DONE = $(if $(SBT_PATCHED_SOURCE),$(ECO_SOURCE)/applied.txt)
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -39,16 +41,17 @@ MACRO_TYP_LIB = $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 VIEWS = $(BUILD)/views
 FLOORPLAN_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl \
     flow/macro_place.tcl flow/rows.tcl flow/history_registers.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl flow/report_place.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/macro_ties.tcl flow/write_def.tcl flow/report_place.tcl
 CTS_SCRIPTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/align_read.tcl flow/clock_arrival.tcl flow/check_clock.tcl \
     flow/report_timing.tcl flow/write_def.tcl
 GRT_SCRIPTS = flow/post_groute.tcl flow/align_read.tcl flow/clock_arrival.tcl
+SBT_START_UTILIZATION ?= 0.52
 OUTLINE = flow/outline.py --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIB) \
-    --macros RM_IHPSG13_1P_512x64_c2_bm_bist --scan-cells flow/scan_cells.txt
+    --macros RM_IHPSG13_1P_512x64_c2_bm_bist --scan-cells flow/scan_cells.txt --utilization $(SBT_START_UTILIZATION)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci ci-level kit synth synth-trial outline floorplan place groute check-floorplan \
+.PHONY: FORCE all ci ci-level kit synth synth-trial outline floorplan place groute check-floorplan regions \
     check-floorplan-bad withdrawn-test equivalence early signoff-quick test pictures clean cts grt route \
     gds views supply supply-check signoff signoff-record
 
@@ -65,14 +68,16 @@ all: synth-trial place groute check-floorplan
 # The ECO level starts from the routed sbt4 database, so it runs after the sbt4 leg and
 # takes sbt4 on from its placement to the routed start. That start must equal the
 # release, which was built with 8 threads, and the thread count changes the layout, so
-# sbt4 and its ECO run with 8 threads and sbt with the other 7.
+# sbt4 and its ECO run with 8 threads, and sbt and then sbt4_compact with the other 7.
 CI_TARGETS = kit synth floorplan place groute check-floorplan equivalence early supply-check
 CI_TARGETS_sbt = withdrawn-test history-figure-bad em-check-bad
 CI_TARGETS_sbt4 = check-floorplan-bad history-latency history-latency-bad xprop-reset xprop-reset-bad
 CI_TARGETS_sbt4_eco1 = kit synth eco-start eco-start-bad place equivalence early supply-check xprop-reset
+CI_TARGETS_sbt4_compact = check-floorplan-bad
 CI_QUICK_sbt = lock,design,bench,mutants
 CI_QUICK_sbt4 = lock,design,bench,coverage
 CI_QUICK_sbt4_eco1 = lock,design,bench
+CI_QUICK_sbt4_compact = lock,design,bench
 CI_THREADS_sbt = 7
 CI_THREADS_sbt4 = 8
 
@@ -81,7 +86,7 @@ ci:
 	@start=$$(date +%s); \
 	ci_level() { echo "ci: $$1, log in build/ci_$$1.log"; \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$1 THREADS=$$2 QUICK_JOBS=6 > build/ci_$$1.log 2>&1; }; \
-	ci_level sbt $(CI_THREADS_sbt) & \
+	{ ci_level sbt $(CI_THREADS_sbt); ci_level sbt4_compact $(CI_THREADS_sbt); } & \
 	{ ci_level sbt4 $(CI_THREADS_sbt4); ci_level sbt4_eco1 $(CI_THREADS_sbt4); } & \
 	wait; echo "ci: every level in $$(( $$(date +%s) - start )) s"
 	@failed=0; for level in $(LEVELS); do \
@@ -110,14 +115,14 @@ ci-level:
 	echo "ci: $(LEVEL): $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
-# Patched sources of an ECO level
-# An ECO level's RTL, bench and model are the frozen ones with eco/*.patch applied, in
-# a copy in its build folder, so that the frozen files stay as they are.
+# Patched sources
+# The RTL, bench and model of a level after the ECO are the frozen ones with eco/*.patch
+# applied, in a copy in its build folder, so that the frozen files stay as they are.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 .PHONY: eco-source
 
 eco-source: $(ECO_SOURCE_DONE)
-	@test -n "$(SBT_ECO_START)" || { echo "eco-source: $(LEVEL) is not an ECO level"; exit 1; }
+	@test -n "$(SBT_PATCHED_SOURCE)" || { echo "eco-source: $(LEVEL) builds the frozen sources unpatched"; exit 1; }
 	@cat $(ECO_SOURCE_DONE)
 
 $(ECO_SOURCE)/applied.txt: $(STAMPS)/eco-source.inputs
@@ -134,7 +139,7 @@ $(ECO_SOURCE)/applied.txt: $(STAMPS)/eco-source.inputs
 $(STAMPS)/eco-source.inputs: FORCE
 	@flow/hash_inputs.sh $@ $$(find rtl tb model -type f | sort) $(ECO_PATCHES)
 
-ifneq ($(SBT_ECO_START),)
+ifneq ($(SBT_PATCHED_SOURCE),)
 $(filter $(ECO_SOURCE)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_SOURCE)/applied.txt ;
 endif
 
@@ -315,7 +320,6 @@ ECO_START_RESULTS = build/$(SBT_ECO_START)/flow/results/ihp-sg13g2/$(SBT_ECO_STA
 ECO_CHECKSUMS = eco/$(SBT_ECO_START)_start.sha256
 ECO_WORK = $(BUILD)/eco
 ECO_START_THREADS = 8
-config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 .PHONY: eco-start eco-start-bad eco-checksums
 
 eco-start:
@@ -710,6 +714,10 @@ check-floorplan: $(PLACED).def $(FLOORPLAN_DIR)/outline.txt
 	@$(call check_floorplan,$(PIN_ORDER)) > $(FLOORPLAN_DIR)/check.log 2>&1; \
 	    status=$$?; grep "^check" $(FLOORPLAN_DIR)/check.log; exit $$status
 
+# The pin channels' soft blockages stand only where the level asks for them.
+FLOORPLAN_BAD_CASES = far_port_buffer mux_register_off_centre gap_without_mouth north_pin_off_pitch \
+    $(if $(SBT_PIN_CHANNEL_KEEPOUT),pin_channel_open)
+
 check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	@echo "check-floorplan-bad: the check must refuse tests/cases/swapped_edges.pins"
 	@if $(call check_floorplan,tests/cases/swapped_edges.pins) > $(FLOORPLAN_DIR)/check_bad.log 2>&1; then \
@@ -717,11 +725,13 @@ check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	@grep "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log | head -3
 	@grep -q "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log || \
 	    { echo "check-floorplan-bad: FAIL, the check failed for another reason"; exit 1; }
-	@set -e; for case in far_port_buffer mux_register_off_centre gap_without_mouth; do \
+	@set -e; for case in $(FLOORPLAN_BAD_CASES); do \
 	    case $$case in \
 	        far_port_buffer) refusal="check: FAIL port_buffers: smp_valid meets its buffer";; \
 	        mux_register_off_centre) refusal="check: FAIL registers";; \
 	        gap_without_mouth) refusal="check: FAIL keepouts: no hard blockage with the";; \
+	        north_pin_off_pitch) refusal="check: FAIL pins: 1 north pins off the";; \
+	        pin_channel_open) refusal="check: FAIL keepouts: no soft blockage over the north pin channel";; \
 	    esac; \
 	    echo "check-floorplan-bad: the check must refuse tests/cases/$$case.tcl"; \
 	    env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/3_place.def \
@@ -735,6 +745,11 @@ check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	        echo "check-floorplan-bad: FAIL, the check failed for another reason"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: pass, the check refused the swapped edges and each broken layout"
+
+# Cell area by unit and region, with the density map of the placed design
+regions: $(PLACED).def
+	@python3 scripts/region_areas.py --def $< --lef $(TECH_LEFS) $(MACRO_LEF) \
+	    --core $$(sed -n 's/^export CORE_AREA = //p' $(FLOW_SETTINGS) | tail -1) --halo $(call config_value,SBT_MACRO_HALO)
 
 # A build with the withdrawn macro must fail
 withdrawn-test: $(KIT_MANIFEST)

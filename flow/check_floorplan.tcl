@@ -82,8 +82,12 @@ if {[llength $macros] != $bank_count} {
 # Utilization
 set std_area $::env(SBT_STD_AREA)
 set start [expr {100.0 * ($std_area + $macro_area) / $core_area}]
-if {abs($start - 52.0) > 1.0} {
-    fail utilization [format "starting utilization %.1f%%, not 52%%" $start]
+set want 52.0
+if {[dict exists $settings SBT_START_UTILIZATION]} {
+    set want [expr {100.0 * [setting SBT_START_UTILIZATION]}]
+}
+if {abs($start - $want) > 1.0} {
+    fail utilization [format "starting utilization %.1f%%, not %g%%" $start $want]
 } else {
     pass utilization [format "starting utilization %.1f%% (synthesized cells with scan flops and macros)" $start]
 }
@@ -409,6 +413,36 @@ if {$rows_near || $cells_near} {
     pass keepouts "no row or cell within $halo um of a macro, $gaps_text blocked with the $mouth um mouth and free of rows"
 }
 
+# Keep logic out of the pin channels where the level asks for it
+# Each block's pin channel carries a soft blockage across the block's width, clear of
+# the macros by the level's distance.
+if {[dict exists $settings SBT_PIN_CHANNEL_KEEPOUT]} {
+    set clear [setting SBT_PIN_CHANNEL_KEEPOUT]
+    set open_channels {}
+    foreach side {north south} pair [list 0 $north_pairs] {
+        set below [[dict get $banks [expr {2 * $pair}]] getBBox]
+        set above [[dict get $banks [expr {2 * $pair + 1}]] getBBox]
+        set want [list [expr {$side eq "north" ? $north_lx : $south_lx}] [expr {[um [$below yMax]] + $clear}] \
+            [expr {$side eq "north" ? $north_ux : $south_ux}] [expr {[um [$above yMin]] - $clear}]]
+        set found 0
+        foreach blockage [$block getBlockages] {
+            set keep [$blockage getBBox]
+            set have [list [um [$keep xMin]] [um [$keep yMin]] [um [$keep xMax]] [um [$keep yMax]]]
+            if {[$blockage isSoft] && [llength [lmap a $have b $want {expr {abs($a - $b) < 0.01 ? [continue] : 1}}]] == 0} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend open_channels [format "%s pin channel (%.2f %.2f) to (%.2f %.2f) um" $side {*}$want]
+        }
+    }
+    if {[llength $open_channels]} {
+        fail keepouts "no soft blockage over the [join $open_channels { or the }]"
+    } else {
+        pass keepouts "both pin channels kept free by soft blockages $clear um clear of the macros"
+    }
+}
+
 # Read the pin order
 set order [dict create west {} east {} north {}]
 set file [open $::env(SBT_PIN_ORDER)]
@@ -477,6 +511,28 @@ dict for {edge pins} $order {
         }
         set previous $along
     }
+}
+
+# North pins at their pitch from the west corner
+set pitch [setting SBT_NORTH_PIN_PITCH]
+set start_x [expr {$core_lx + [setting SBT_NORTH_PIN_START]}]
+set index 0
+set off_pitch {}
+foreach name [dict get $order north] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {abs($x - ($start_x + $index * $pitch)) > 0.24} {
+            lappend off_pitch [format "%s at %.2f um" $name $x]
+        }
+    }
+    incr index
+}
+if {[llength $off_pitch]} {
+    fail pins [format "%d north pins off the %s um pitch from %.2f um, first %s" [llength $off_pitch] $pitch $start_x \
+        [lindex $off_pitch 0]]
+    incr pin_faults
 }
 set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set clock_y [um [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]

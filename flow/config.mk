@@ -77,7 +77,7 @@ export SBT_MACRO_STRAP_PITCH = 24.0
 export SBT_MACRO_STRAP_OFFSET = 6.0
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SBT_ROOT)/flow/scan_stitch.tcl

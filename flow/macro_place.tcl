@@ -124,3 +124,22 @@ for {set column 1} {$column < $south_pairs} {incr column} {
         [expr {$south_inner_y + $height + $mouth}]]
     puts [format "macro_place: south column gap %.2f to %.2f um" [expr {$gap_ux - $gap}] $gap_ux]
 }
+
+# Keep logic out of the pin channels
+# Where the level asks for it, a soft blockage keeps the global placer out of the middle
+# of each pin channel, while repair may still put buffers there. Logic placed there at
+# a high overall density drew its wires along the channel to the column gap, which then
+# overflowed. The blockage stays 16 um clear of each macro, because the read registers
+# are locked in the two rows nearest its pins.
+if {[info exists ::env(SBT_PIN_CHANNEL_KEEPOUT)] && $::env(SBT_PIN_CHANNEL_KEEPOUT) ne ""} {
+    set clear $::env(SBT_PIN_CHANNEL_KEEPOUT)
+    set channels [list \
+        north [list $west_x [expr {$north_inner_y + $height + $clear}] [expr {$west_x + $north_width}] \
+            [expr {$north_outer_y - $clear}]] \
+        south [list $south_x [expr {$south_outer_y + $height + $clear}] [expr {$south_x + $south_width}] \
+            [expr {$south_inner_y - $clear}]]]
+    foreach {side box} $channels {
+        create_blockage -region $box -soft
+        puts [format "macro_place: %s pin channel kept free from (%.2f %.2f) to (%.2f %.2f) um" $side {*}$box]
+    }
+}

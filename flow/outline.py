@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macros", nargs="+", required=True, help="masters counted as macros")
     parser.add_argument("--scan-cells", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization")
     args = parser.parse_args()
 
     areas = read_areas(args.liberty)
@@ -88,7 +89,7 @@ def main():
     cells = sum(count for cell, count in counts.items() if cell not in args.macros)
 
     # Size the core for the starting utilization
-    core_area = (std_area + macro_area) / UTILIZATION
+    core_area = (std_area + macro_area) / args.utilization
     height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
     width = snap(ASPECT * height, SITE_WIDTH)
     die_width = width + 2 * MARGIN_X

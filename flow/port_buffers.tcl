@@ -137,3 +137,8 @@ foreach bterm $ports {
 }
 puts [format "port_buffers: %d buffers locked beside their pins, the farthest %.1f um from its pin (%s)" \
     [llength $ports] $farthest $farthest_port]
+
+# Share the macros' tie cells where the level asks for it
+if {[info exists ::env(SBT_MACRO_TIE_FANOUT)] && $::env(SBT_MACRO_TIE_FANOUT) ne ""} {
+    source [file join [file dirname [info script]] macro_ties.tcl]
+}

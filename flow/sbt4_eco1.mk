@@ -6,6 +6,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))sbt4.mk
 SBT_ECO_START = sbt4
 
+# Source
+SBT_PATCHED_SOURCE = 1
+
 # Sign-off
 SBT_DESIGN_FILE = designs/sbt4_eco1.json
 SBT_SIGNOFF_CONFIG = signoff/sbt4_eco1.toml
