@@ -879,3 +879,12 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# Repair cells of each stage database, by group and by the stage that added them
+.PHONY: repair-cells
+
+repair-cells:
+	@echo "repair-cells: $(LEVEL), stage databases in $(RESULTS)"
+	@out=$$(env SBT_RESULTS=$(RESULTS) $(call pnr_script,scripts/repair_cells.tcl) 2>&1) || \
+	    { echo "$$out" | tail -5; echo "repair-cells: FAIL"; exit 1; }; \
+	echo "$$out" | sed -n '/^Stage/,$$p'
