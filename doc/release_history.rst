@@ -1,0 +1,164 @@
+Sampit-SBT release history
+==========================
+
+Sampit-SBT was first released as the three-channel block ``sbt``. Release 1.1
+added the four-channel derivative ``sbt4`` and signed ``sbt`` off again with
+the derivative's clock trunk and hold repair, and release 1.2 added
+``sbt4_eco1``, which is ``sbt4`` with the loss-of-lock flags. The README
+gives the current release, its targets and its open items. The earlier
+releases are kept here, newest first, with the verdicts, targets and closed
+items that they had.
+
+Release 1.1
+-----------
+
+Release 1.1 is the design of commit ``3c81aae``, at which both levels were
+signed off. The later commits up to ``31783d3`` change only documents and run
+records. Both levels were recorded by ``make signoff-record`` and
+``make signoff-record LEVEL=sbt4`` from empty build folders at commit
+``7d57a84``, each in a second checkout with the lock beside it, and both
+sign-off runs ended ``SIGNOFF PASS`` with 29 checks (run record Closure of the
+four-channel derivative). With the figures recorded, plain ``make signoff``
+and ``make signoff LEVEL=sbt4`` from empty build folders at commit
+``3c81aae``, again each in a second checkout with the lock beside it, rebuilt
+both layouts byte for byte and ended::
+
+    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sbt4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record was compared and every own check passed after each run.
+
+Every figure in the two tables below comes from those runs, on the routed and
+extracted layout of commit ``7d57a84``, unless another run is named. Timing,
+clock latency, power and drop are sign-off's figures, and the clock tree and
+read register figures are the flow's own check at three corners.
+
+doc/sbt4_floorplan.png colours the cells of ``sbt4`` by unit and draws its
+clock tree, and doc/layout.png and doc/floorplan.png show ``sbt``. Those
+three are drawn by ``make pictures`` (with ``LEVEL=sbt4`` for the derivative)
+from the routed layouts of commit ``7d57a84``, which the later commits
+rebuild byte for byte.
+
+Targets and results, ``sbt4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of this table come from the release 1.1 runs, and the release 1.2
+run of ``sbt4`` rebuilt the same layout byte for byte.
+
+================================================  ================================  ==============================================
+Target                                            Specification                     Result
+================================================  ================================  ==============================================
+Core clock, setup at the slow corner              8.70 ns, 0.26 ns uncertainty      met, +0.979 ns
+                                                  (1.08 V, 125 C, 5% OCV)
+Hold at the fast corner                           0.05 ns uncertainty               met, +0.092 ns; +0.122 ns into the macros
+                                                                                    (``make macro-hold``); +0.071 to +0.092 ns
+                                                                                    over four placement draws
+Sample input, record output and APB budgets       3.9, 3.5 and 10 ns from the mean  met, worst port setup +1.218 ns at
+                                                  clock arrival                     ``rec_ready`` (``make port-report``)
+Clock insertion delay at the slow corner          at most 2.7 ns                    1.585 to 1.954 ns (``make clock-tree``);
+                                                                                    latest pin 1.779 to 2.029 ns over four draws
+Clock skew at the slow corner                     at most 0.6 ns                    0.369 ns (``make clock-tree``), port skew
+                                                                                    0.149 ns by sign-off
+Bank read register clock after its macro's A_CLK  0 to 0.3 ns at three corners      0.058 to 0.259 ns
+History read, voter address to data register      at most 4 cycles                  4 cycles, 10,916 reads in
+                                                                                    ``make history-latency`` and the bench runs
+                                                                                    that match the model
+Throughput                                        one sample every 4 cycles on      4.000 cycles a sample (``test=workload``)
+                                                  every channel
+Outline                                           fixed at the first synthesis,     2,616.96 x 1,753.92 um die (4,589,938 um2, the
+                                                  52%, 1.5:1                        locked goal)
+Static drop per rail                              3%, of which the block takes 2%   VDD 0.17%, VSS 0.14% at 79.4 mW
+DC current density                                within the kit's limits           worst 0.239 of the limit (``make em-check``)
+Layers                                            signals Metal1 to Metal5, grid    as specified, routing check clean
+                                                  Metal5 and TopMetal1
+DRC and LVS                                       clean                             0 markers with the kit's main and extra rules,
+                                                                                    LVS clean
+Port buffers                                      every port meets a buffer beside  within 14.7 um (``make port-report``)
+                                                  its pin
+Size                                              ceiling 62,000 cells, allowed     65,638 cells synthesized
+                                                  1.5 times
+Scan                                              eight chains, shifted on the      7 on ``clk`` (1,293 to 1,294 flops), 1 on
+                                                  routed netlist                    ``pclk`` (720), all shift
+Testbench                                         matches the model cycle for       12 of 12 runs on RTL and both netlists, 100%
+                                                  cycle                             of lines and branches, mutants 29 of 30 and 18
+                                                                                    of 20
+================================================  ================================  ==============================================
+
+Targets and results, ``sbt``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For release 1.1, ``sbt`` takes the derivative's clock trunk, hold repair and
+read register alignment, so its layout changed from release 1.0 and it was
+signed off again.
+
+================================================  ================================  ==============================================
+Target                                            Specification                     Result
+================================================  ================================  ==============================================
+Core clock, setup at the slow corner              8.70 ns, 0.26 ns uncertainty      met, +0.712 ns
+                                                  (1.08 V, 125 C, 5% OCV)
+Hold at the fast corner                           0.05 ns uncertainty               met, +0.082 ns; +0.084 ns into the macros;
+                                                                                    +0.082 to +0.097 ns over four draws
+Sample input, record output and APB budgets       3.9, 3.5 and 10 ns from the mean  met, worst port setup +1.189 ns at
+                                                  clock arrival                     ``rec_ready``
+Clock insertion delay at the slow corner          at most 2.7 ns                    1.567 to 1.802 ns (``make clock-tree``);
+                                                                                    latest pin 1.741 to 1.802 ns over four draws
+Clock skew at the slow corner                     at most 0.6 ns                    0.235 ns, port skew 0.145 ns by sign-off
+Bank read register clock after its macro's A_CLK  0 to 0.3 ns at three corners      0.050 to 0.175 ns
+History read, voter address to data register      at most 4 cycles                  4 cycles, 7,706 reads in
+                                                                                    ``make history-latency``
+Throughput                                        one sample every 4 cycles on      4.000 cycles a sample
+                                                  every channel
+Outline                                           52% starting utilization, 1.5:1,  2,310.72 x 1,549.80 um die
+                                                  fixed at RTL freeze
+Static drop per rail                              3%, of which the block takes 2%   VDD 0.20%, VSS 0.13% at 64.1 mW
+DC current density                                within the kit's limits           worst 0.195 of the limit
+DRC and LVS                                       clean                             0 markers with the kit's main and extra rules,
+                                                                                    LVS clean
+Withdrawn 2048x64 macro                           any build that instantiates it    fails (``make withdrawn-test``)
+                                                  fails
+Size                                              planned about 31,000 cells,       53,777 cells synthesized
+                                                  ceiling 62,000
+Testbench                                         matches the model cycle for       12 of 12 runs on RTL and both netlists, 100%
+                                                  cycle                             of lines and branches, mutants 29 of 30 and 18
+                                                                                    of 20
+================================================  ================================  ==============================================
+
+Closed for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run record Closure of the four-channel derivative describes each of
+these items:
+
+* Hold into the macros. The global route's estimate read the long nets into
+  the macros up to 0.2 ns slower than sign-off's extraction, so the flow's
+  0.1 ns hold margin did not reach sign-off there (+0.017 ns at ``sbt4``).
+  The repair now keeps 0.1 ns more at the macros' clock pins. Hold is +0.071
+  to +0.097 ns over eight layouts of both levels, and no macro pin is the
+  worst.
+* Read register window. The alignment aims each bank at the largest margin
+  to both ends of the window at the slow and fast corners together, after
+  the tree and, for a bank left with under 0.03 ns, again on the global
+  route. The thinnest margin went from 0.016 to 0.041 ns at ``sbt4``.
+* The clock of ``sbt``. The designed trunk took its latest pin from 2.300 to
+  1.802 ns and the spread of four placement draws from 0.5 to 0.8 ns to
+  0.06 ns.
+* Port drive and load. ``make port-report`` measures both levels on
+  sign-off's extraction after every whole sign-off (integration guide).
+* Mutant 5 of the default draw cannot reach a port in the form that sign-off
+  applies (run record Testbench, coverage and mutants, section Default-draw
+  mutant 5).
+* CI. Sign-off's quick checks now start beside the flow, the floorplan
+  check's bad inputs run at one level, and ``make test`` is left out, because
+  sign-off's bench makes the same 12 runs at each level. ``.ci/run`` in a
+  clean clone of commit ``5ebca17`` took 10.9 minutes, against 23 before,
+  with the ``sbt`` leg set by the simulators' run of ``history-figure-bad``
+  (531 s).
+
+Release 1.0
+-----------
+
+Release 1.0 was the design of commit ``b6230ec``, with ``sbt`` as its only
+level (run record Closure run). Its verdicts and figures are in that record,
+sections Closure run at b6230ec and Release run. Release 1.1 changed the
+layout of ``sbt``, so the figures of ``sbt`` that stand are those of section
+Targets and results, ``sbt``, above.
