@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
 
 # Share each tie cell among neighbouring pins
 # Pins along a macro's edge are taken in order, up to the fanout limit a cell, and the
-# cell nearest the middle of each run drives the whole run.
+# cell nearest the middle of each run drives the whole run. The shared nets are marked
+# dont_touch, because placement repair otherwise gives each pin its own tie cell again.
 set removed 0
 set kept 0
 dict for {key pins} $groups {
@@ -52,6 +53,7 @@ dict for {key pins} $groups {
             odb::dbNet_destroy $old_net
             incr removed
         }
+        $keeper_net setDoNotTouch 1
         incr kept
     }
 }

@@ -50,6 +50,14 @@ foreach bterm [$block getBTerms] {
 puts "post_cts: $kept port buffers kept out of timing repair"
 
 # Repair setup and hold
-repair_timing_helper
+# Repair only failing paths where the level asks for it
+# Before routing, timing repair otherwise sizes and buffers every path for slack and area
+# together, most of them paths that met, and adds about a thousand cells that no limit
+# needs.
+set few_cells {}
+if {[info exists ::env(SBT_REPAIR_FEW_CELLS)] && $::env(SBT_REPAIR_FEW_CELLS) ne ""} {
+    set few_cells -few_cells
+}
+repair_timing_helper {*}$few_cells
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,23 @@
 
 source [file join [file dirname [info script]] align_read.tcl]
 
+# Repair on the global route where the level leaves out the flow's own repair
+# The flow's repair sizes and buffers every path for slack and area together, most of
+# them paths that met, so the level repairs the limits and then only failing paths. The
+# macros' extra hold uncertainty still stands here.
+if {[info exists ::env(SBT_REPAIR_FEW_CELLS)] && $::env(SBT_REPAIR_FEW_CELLS) ne ""} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design_helper
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing_helper -few_cells
+    detailed_placement
+    global_route -end_incremental
+}
+
 # Align on the global route
 # The global route's estimate of the read registers came within 0.06 ns of the routed
 # layout for the banks that it left alone, but a buffer added here moved its bank by up

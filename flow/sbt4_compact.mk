@@ -49,6 +49,11 @@ export PLACE_DENSITY = 0.60
 # goes to placement as it is, without the synthesis buffers.
 export REMOVE_ABC_BUFFERS = 1
 
+# After the tree and on the global route, timing repair changes only the cells of failing
+# paths. Without that it sized and buffered paths that met, for about 2,100 cells.
+export SBT_REPAIR_FEW_CELLS = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Tie cells
 # The macros' tied pins share a tie cell, eight pins a cell, as the flops' reset pins do.
 export SBT_MACRO_TIE_FANOUT = 8
