@@ -888,3 +888,37 @@ repair-cells:
 	@out=$$(env SBT_RESULTS=$(RESULTS) $(call pnr_script,scripts/repair_cells.tcl) 2>&1) || \
 	    { echo "$$out" | tail -5; echo "repair-cells: FAIL"; exit 1; }; \
 	echo "$$out" | sed -n '/^Stage/,$$p'
+
+# Power by group and unit, from sign-off's report of each instance
+# POWER_OUT can name the folder of another sign-off run, such as one with --only power.
+.PHONY: power-breakdown power-breakdown-bad
+POWER_OUT = $(SIGNOFF_OUT)
+POWER_BAD = $(BUILD)/checks/power-breakdown-bad
+power_breakdown = python3 scripts/power_breakdown.py --level $(LEVEL) --out $(1) --netlist $(RESULTS)/6_final.v \
+    --liberty $(STD_TYP_LIB) $(MACRO_TYP_LIB) --config $(SBT_SIGNOFF_CONFIG)
+
+power-breakdown:
+	@$(call power_breakdown,$(POWER_OUT))
+
+# Copies of the report with its first instance line cut short, with no instance
+# report, and with sign-off's total 0.01 mW higher must each be refused.
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/cut/power $(POWER_BAD)/missing $(POWER_BAD)/total/power
+	@cp $(POWER_OUT)/report.json $(POWER_BAD)/cut/report.json
+	@cp $(POWER_OUT)/report.json $(POWER_BAD)/missing/report.json
+	@awk 'NR == 2 { sub(/\t[^\t]*$$/, "") } 1' $(POWER_OUT)/power/instances.tsv > $(POWER_BAD)/cut/power/instances.tsv
+	@cp $(POWER_OUT)/power/instances.tsv $(POWER_BAD)/total/power/instances.tsv
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["checks"]["power"]["figures"]["power_mw"]["value"] += 0.01; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(POWER_OUT)/report.json $(POWER_BAD)/total/report.json
+	@for case in cut missing total; do \
+	    echo "$@: the breakdown must refuse the $$case report"; \
+	    if $(call power_breakdown,$(POWER_BAD)/$$case) > $(POWER_BAD)/$$case.log 2>&1; then \
+	        tail -3 $(POWER_BAD)/$$case.log; echo "$@: FAIL, the breakdown passed the $$case report"; exit 1; fi; \
+	    grep "^power-breakdown: FAIL" $(POWER_BAD)/$$case.log; \
+	done
+	@grep -q "FAIL .*instances.tsv line 2 cannot be read" $(POWER_BAD)/cut.log && \
+	    grep -q "FAIL cannot read .*instances.tsv" $(POWER_BAD)/missing.log && \
+	    grep -q "FAIL the instances and added macro power sum to .* and sign-off reports" $(POWER_BAD)/total.log || \
+	    { echo "$@: FAIL, a report was refused for another reason"; exit 1; }
+	@echo "$@: pass, the breakdown refused each broken report"
