@@ -1,0 +1,243 @@
+Power by group and unit
+=======================
+
+The four-channel block after functional ECO 1 draws 79.41 mW at the typical
+corner over sign-off's window of 16 dumps with every history full. This
+record splits that figure by kind of cell and by unit, and shows why about
+four fifths of it goes into clocking. Each table has one column pair per
+level, so that a second level can be added beside ``sbt4_eco1`` from the same
+script.
+
+Run
+---
+
+Sign-off's power check was run alone on the routed layout of ``sbt4_eco1``
+in build/sbt4_eco1 (``6_final.def`` with SHA-256 ``28c7bac4...9b034d``, as
+sign-off lists it among its inputs), at commit ``b543af1`` on 2026-12-22::
+
+    signoff run signoff/sbt4_eco1.toml --only power --out /var/cache/sbt/h_power/eco1 -j 4
+
+    PASS  power        4 of 4 items passed, 1468 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 1.82888e+07 to 1.85738e+07 ns of the run's 1.89691e+07
+    figures: power_mw=79.407
+
+As a run of one check it ended ``SIGNOFF PARTIAL`` and signs nothing off. Its
+total is the 79.41 mW of the record run of ``sbt4_eco1``. The breakdown was
+then made at commit ``9727db9`` on the same day::
+
+    make power-breakdown LEVEL=sbt4_eco1 POWER_OUT=/var/cache/sbt/h_power/eco1
+
+    power-breakdown: pass, the 246949 instances and added macro power sum to 79.407 mW, sign-off's total 79.407 mW
+
+After a whole sign-off, ``make power-breakdown LEVEL=...`` reads the level's
+own sign-off folder. Set ``POWER_OUT`` to read the folder of a run with
+``--only power``.
+
+How the power is split
+----------------------
+
+Sign-off's power check writes the internal, switching and leakage power of
+every instance to power/instances.tsv in its output folder. That report
+leaves out the read energy that the configuration adds to each macro
+(0.46 mW on each of the eight banks, run record Closure run, section Power
+on full histories), so the script reads the addition from the configuration and
+shows it as a row of its own. The script reads the routed netlist and the
+typical Liberty too, and sorts every instance into one group:
+
+==============  ===========================================================
+Group           Cells
+==============  ===========================================================
+Flops           cells that hold state and are no clock gates
+Clock tree      every buffer and inverter between a clock pin and its port,
+                found by tracing the netlist, and the clock gates
+Repair buffers  cells named by the repair steps (``rebuffer``, ``fanout``,
+                ``hold``, ``load_slew``, ``max_cap``)
+Port buffers    cells named ``input``, ``output`` and ``port_buffer``
+Logic           every other standard cell
+Macros          the banks' SRAMs
+==============  ===========================================================
+
+The synthesized gates have no hierarchical names, so each is given to the
+unit whose registers, macros or clock gates its outputs reach through other
+such gates. The cells that the flow added keep rows of their own, by name
+prefix. The script
+fails unless the instances and the added macro power sum to sign-off's total
+within 0.0005 mW, and it fails on a missing report, a line that cannot be
+read, or an instance of the netlist that the report lacks.
+
+Power by group
+--------------
+
+The groups match sign-off's own sequential, clock, combinational and macro
+figures to the last digit shown (44.758, 18.691, 11.987 and 3.971 mW).
+
+============================================  ===============  ===============
+Group                                         sbt4_eco1, mW    sbt4_eco1, %
+============================================  ===============  ===============
+Flops, 9,783 cells                            44.758           56.36
+Flops, internal                               43.319
+Flops, switching                              1.432
+Flops, leakage                                0.007
+Clock tree, 1,620 cells                       18.691           23.54
+Clock buffers and inverters of ``clk``        17.748           22.35
+Clock buffers and inverters of ``pclk``       0.892            1.12
+Clock gates                                   0.051            0.06
+Logic and buffers                             11.987           15.10
+Logic                                         8.119            10.23
+Repair buffers                                3.861            4.86
+Port buffers                                  0.007            0.01
+Macros                                        3.971            5.00
+Macros, as the instance report gives them     0.291            0.37
+Macros, read energy added by configuration    3.680            4.63
+Total                                         79.407           100.00
+============================================  ===============  ===============
+
+The script splits every group into internal, switching and leakage power,
+and only the flops' split is copied here. The 169,719 fill and antenna cells
+draw nothing.
+
+Power by unit
+-------------
+
+==============================================  ===============  ===============
+Unit or cell prefix                             sbt4_eco1, mW    sbt4_eco1, %
+==============================================  ===============  ===============
+``g_channel[0].u_channel``                      5.901            7.43
+``g_channel[1].u_channel``                      6.150            7.75
+``g_channel[2].u_channel``                      5.919            7.45
+``g_channel[3].u_channel``                      5.987            7.54
+``g_mixer[0]``, enable register                 0.005            0.01
+``g_mixer[0].u_gate``                           0.005            0.01
+``g_mixer[0].u_mixer``                          5.164            6.50
+``g_mixer[1]``, enable register                 0.005            0.01
+``g_mixer[1].u_gate``                           0.005            0.01
+``g_mixer[1].u_mixer``                          5.090            6.41
+``u_apb``                                       1.126            1.42
+``u_cdc``                                       10.348           13.03
+``u_history``                                   4.946            6.23
+``u_records``                                   2.822            3.55
+``u_sample_in``, the sample input               0.583            0.73
+``u_voter``                                     2.657            3.35
+Synthesized logic shared by several units       0.184            0.23
+``ANTENNA``, antenna diodes                     0.000            0.00
+``FILLER``, fill                                0.000            0.00
+``clkbuf``, clock tree                          18.509           23.31
+``clock_align``, read register alignment        0.045            0.06
+``clock_trunk``, clock trunk                    0.086            0.11
+``eco1``, cells of functional ECO 1             0.002            0.00
+``fanout``, fanout repair                       0.665            0.84
+``hold``, hold repair                           0.012            0.01
+``input``, input port buffers                   0.005            0.01
+``load_slew``, slew repair                      0.030            0.04
+``max_cap``, capacitance repair                 0.004            0.01
+``output``, output port buffers                 0.001            0.00
+``port_buffer``, port buffers beside the pins   0.002            0.00
+``rebuffer``, timing repair                     3.150            3.97
+Total                                           79.407           100.00
+==============================================  ===============  ===============
+
+Summed over the four channels, ``u_nco`` takes 11.021 mW, ``u_costas``
+8.789 mW, the two integrators 1.787 and 1.804 mW and ``u_combiner``
+0.529 mW. Of ``u_history``, the eight banks take 3.986 mW with their macros
+and the 576 bank read registers 0.283 mW. The script prints these in its
+table of sub-units.
+
+Clocking
+--------
+
+Clocking takes about 80% of the block's power, because nearly every flop
+pays for its clock at every cycle whether its data changes or not. The flops
+and the clock tree together draw 63.449 mW, 79.9% of the total.
+
+The instance report gives each flop's power as a whole, not each pin's, so
+it does not say how much of a flop's internal power is its clock pin's. The
+flops whose outputs never toggled in the window give a close estimate. There
+are 5,180 of them, and they drew 24.161 mW. Such a flop draws a median 4.931
+uW on ``clk`` with no gate and 2.158 uW on ``pclk``, close to the ratio of
+the two clock periods (8.7 and 20 ns), so their power is the clock's.
+Counting every flop at most at that median on its own clock and clock gate
+puts 41.378 mW on the flops' clock pins, 95.5% of their 43.319 mW internal
+power, against 1.432 mW of switching. The 512 bank read registers have no
+quiet flop under their gates and are left out (0.266 mW). The clock tree
+adds 18.691 mW, 10.218 mW of it in switching the clock nets and the clock
+pins that they load. Tree and clock pins together come to 60.069 mW, 75.6%
+of the total.
+
+==============================  ======  ======  ==========  ============
+Clock and gate                  Flops   Quiet   Median, uW  Internal, mW
+==============================  ======  ======  ==========  ============
+``clk``, no gate                3,147   2,457   4.931       15.592
+``clk``, channel gates, each    1,169   468     4.935       5.226
+                                        to 628  to 5.007    to 5.418
+``clk``, mixer gates, each      360     5       5.009       2.346
+                                                to 5.019    to 2.359
+``clk``, bank gates, each       64      0       none        0.030
+                                                            to 0.038
+``pclk``, no gate               728     592     2.158       1.537
+==============================  ======  ======  ==========  ============
+
+The clock gates that the RTL has save little on this workload. Every channel
+and both mixers run in the window, so their gates stay open, and a quiet flop
+under them costs as much as one with no gate. Only the bank gates close,
+which keeps each bank read register near 0.5 uW. Most of the flops are
+load-enable registers, which hold their value by taking their own output
+back to their data input and are clocked at every cycle. Synthesis marks
+them with ``$_DFFE_`` in their names. Counted from the same report::
+
+    awk -F'\t' 'NR > 1 && $2 ~ /sdfrbpq/ { kind = ($1 ~ /\$_[A-Z]*DFFE_/) ? "enable" : "plain";
+        state = ($4 == 0) ? "quiet" : "toggled"; count[kind " " state]++; power[kind " " state] += 1e3 * $6 }
+        END { for (key in count) printf "%-16s %6d %8.3f\n", key, count[key], power[key] }' power/instances.tsv
+
+    enable quiet       5110   23.929
+    enable toggled     3017   12.708
+    plain quiet          70    0.232
+    plain toggled      1586    7.888
+
+So 8,127 of the 9,783 flops hold a load enable, and the 5,110 of them that
+never loaded in the window drew 23.929 mW. ``u_cdc`` alone, whose registers
+hold the handshake words, the core copies of the configuration and the
+pending predicts, draws 10.345 mW in its flops, 13% of the block.
+
+Large cuts therefore need register clock gating, a clock gate in front of
+each group of registers that share a load enable, so that their clock pins
+stop when they hold. Synthesis keeps only the clock gates that the RTL
+instantiates, so the gates must be written in the RTL, and they change the
+clock tree below them. The frozen RTL rules that out for a new level that
+keeps the function of release 1.2. A smaller die shortens the clock nets,
+which trims part of the tree's 10.218 mW of switching, but leaves the flops'
+clock pins as they are. Clock gates inferred by synthesis from the load
+enables would leave the RTL unchanged but change the synthesis and the
+netlist that the equivalence check compares, and this record does not judge
+them.
+
+Refused reports
+---------------
+
+``make power-breakdown-bad`` gives the script three broken copies of the
+run's output folder, and each was refused for its own reason::
+
+    power-breakdown: FAIL /var/cache/sbt/h_power/bad/cut/power/instances.tsv line 2 cannot be read: ANTENNA_1	sg13g2_antennanp	-1.1668572737818378e-13	0.0	4.320009627800658e-12
+    power-breakdown: FAIL cannot read /var/cache/sbt/h_power/bad/missing/power/instances.tsv: [Errno 2] No such file or directory: '/var/cache/sbt/h_power/bad/missing/power/instances.tsv'
+    power-breakdown: FAIL the instances and added macro power sum to 79.4070 mW, and sign-off reports 79.4170 mW
+    power-breakdown-bad: pass, the breakdown refused each broken report
+
+It was run with ``POWER_BAD=/var/cache/sbt/h_power/bad`` beside the command
+of section Run. The first copy has the last field of its first instance line
+cut off, the second has no instance report, and the third raises sign-off's
+total by 0.01 mW. A copy without the line of one flop
+(``u_voter.term[5]``) was refused as well, because that flop of the netlist
+was missing from it. That case is not part of the target.
+
+Not checked
+-----------
+
+* The flops' clock pin power is an estimate from whole-instance figures. A
+  quiet flop's internal power also holds whatever its data and scan inputs
+  drew without changing its output, so the estimate is an upper bound for
+  the flops it counts.
+* Glitch power is left out, as sign-off's note says, and the figures hold
+  for this workload and window alone.
+* Repair buffers are shown by name and not traced to the units that they
+  serve (3.861 mW, of which ``rebuffer`` cells take 3.150 mW).
+* The ``sbt4_compact`` columns are still to be added.
