@@ -3,11 +3,92 @@ Sampit-SBT release history
 
 Sampit-SBT was first released as the three-channel block ``sbt``. Release 1.1
 added the four-channel derivative ``sbt4`` and signed ``sbt`` off again with
-the derivative's clock trunk and hold repair, and release 1.2 added
-``sbt4_eco1``, which is ``sbt4`` with the loss-of-lock flags. The README
+the derivative's clock trunk and hold repair. Release 1.2 added
+``sbt4_eco1``, which is ``sbt4`` with the loss-of-lock flags, and release 1.3
+added ``sbt4_compact``, the compact four-channel block for the next chip's
+smaller slot, with release 1.2's function laid out from the start. The README
 gives the current release, its targets and its open items. The earlier
 releases are kept here, newest first, with the verdicts, targets and closed
 items that they had.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a sticky loss-of-lock flag for each arm, so that a cycle
+slip between two polls of ``LOCK`` is still seen (interface description,
+section Loss-of-lock flags). It is made as functional ECO 1, which patches a
+copy of the frozen RTL and bench from ``eco/`` and edits the routed database
+of the released ``sbt4`` (run record Functional ECO 1 on the four-channel
+block).
+
+Release 1.2 is the design of commit ``7d534aa``. There, plain
+``make signoff``, ``make signoff LEVEL=sbt4`` and
+``make signoff LEVEL=sbt4_eco1`` ended::
+
+    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sbt4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sbt4_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The record was compared and every own check passed after each. ``sbt4`` was
+rebuilt byte for byte, and so was the ECO's start inside the ``sbt4_eco1``
+run, whose ECO layout equals that of the record run,
+``make signoff-record LEVEL=sbt4_eco1`` at commit ``4896cf1``
+(``SIGNOFF PASS sbt4_eco1: 30 passed``). The record run's own checks passed
+but the supply check, which read the ECO level's settings file into the
+supply points' header and was mended in commit ``4f4b535``. Every one of
+these runs started from empty build folders in a second checkout with the
+lock beside it. The first ``sbt4_eco1`` release run, beside the other two,
+ran out of the machine's memory in sign-off and was run again. The later
+commits up to ``b543af1`` change only documents and run records.
+
+Targets and results, ``sbt4_eco1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level keeps every target of ``sbt4``, whose table is under release
+1.1 below, and adds its own goals on the size of the change. Its figures
+come from the record run at commit ``4896cf1`` unless another run is named.
+
+====================================  ==================================  ========================================================
+Target                                Specification                       Result
+====================================  ==================================  ========================================================
+Change                                sticky loss-of-lock flag per arm    bench 12 of 12 runs on RTL and both netlists, every
+                                      in ``STATUS``, ``ID`` version 2     ``STATUS`` read checked against the model; equivalence
+                                                                          with the patched RTL's synthesis
+Start                                 the routed ``sbt4`` of release      DEF and netlist match eco/sbt4_start.sha256
+                                      1.1, byte for byte                  (``make eco-start``); a changed start is refused
+                                                                          (``make eco-start-bad``)
+Frozen                                pins, pin order, outline,           unchanged but for the eight flag registers and one leaf
+                                      placement and clock tree of the     buffer on the ``pclk`` tree
+                                      start
+Cells added, removed, moved           at most 102, 0 and 0 (trial run     85, 0 and 0, none resized
+                                      with 20% margin)
+Nets rerouted                         at most 264                         220
+Core clock, setup at the slow corner  8.70 ns, 0.26 ns uncertainty        met, +0.972 ns (``sbt4``: +0.979 ns)
+Hold at the fast corner               0.05 ns uncertainty                 met, +0.093 ns; +0.121 ns into the macros
+Port budgets                          as ``sbt4``                         met, APB input setup +3.070 ns (``sbt4``: +3.719 ns),
+                                                                          every other group within 7 ps of ``sbt4``
+Static drop per rail                  3%, of which the block takes 2%     VDD 0.17%, VSS 0.14% at 79.41 mW
+DC current density                    within the kit's limits             worst 0.239 of the limit
+DRC and LVS                           clean                               0 markers with the kit's main and extra rules, LVS clean
+Scan                                  eight chains, shifted on the        chain 7 on ``pclk`` 728 flops (720 at ``sbt4``), all
+                                      routed netlist                      eight shift
+Testbench                             matches the model cycle for cycle   100% of lines and branches, mutants 29 of 30 and 18 of
+                                                                          20 (``--seed 2``: 27 of 30, 20 of 20), no survivor in
+                                                                          the new logic
+Hand-off                              views and their check               abstract identical to ``sbt4``'s, new timing views and
+                                                                          constraints, ``make views-check LEVEL=sbt4_eco1`` passes
+====================================  ==================================  ========================================================
+
+Closed for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run record Functional ECO 1 on the four-channel block describes each of
+these items:
+
+* The loss-of-lock flags, made as functional ECO 1 within its goals.
+* The start check, which stops the ECO on a start with one cell moved.
+* The flag tests in the bench's twelve runs, with every ``STATUS`` read
+  checked against the model and no survivor in the new logic.
 
 Release 1.1
 -----------

@@ -25,66 +25,11 @@ checkout:
 | `sbt4` | 4 | 8 | 8:1 | 2,616.96 x 1,753.92 | release 1.1, the start of the ECO, signed off again for release 1.2 |
 | `sbt` | 3 | 6 | 6:1 | 2,310.72 x 1,549.80 | release 1.0, signed off again for releases 1.1 and 1.2 |
 
-## Release 1.2
-
-Release 1.2 adds a sticky loss-of-lock flag for each arm, so that a cycle
-slip between two polls of `LOCK` is still seen
-([interface description](doc/interface.rst), section Loss-of-lock flags). It
-is made as functional ECO 1, which patches a copy of the frozen RTL and bench
-from `eco/` and edits the routed database of the released `sbt4` (run record
-[Functional ECO 1 on the four-channel block](runs/sbt4_eco1.rst)).
-
-Release 1.2 is the design of commit `7d534aa`. There, plain `make signoff`,
-`make signoff LEVEL=sbt4` and `make signoff LEVEL=sbt4_eco1` ended:
-
-    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS sbt4: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS sbt4_eco1: 31 passed; not applicable: rebuilt, levels, faults
-
-The record was compared and every own check passed after each. `sbt4` was
-rebuilt byte for byte, and so was the ECO's start inside the `sbt4_eco1`
-run, whose ECO layout equals that of the record run, `make signoff-record
-LEVEL=sbt4_eco1` at commit `4896cf1` (`SIGNOFF PASS sbt4_eco1: 30 passed`).
-The record run's own checks passed but the supply check, which read the ECO
-level's settings file into the supply points' header and was mended in
-commit `4f4b535`. Every one of these runs started from empty build folders
-in a second checkout with the lock beside it. The first `sbt4_eco1` release
-run, beside the other two, ran out of the machine's memory in sign-off and
-was run again. The later commits change only documents and run records.
-
-## Targets and results, `sbt4_eco1`
-
-The ECO level keeps every target of `sbt4`, whose table is in the
-[release history](doc/release_history.rst) with those of the earlier
-releases, and adds its own goals on the size of the change. Its figures come
-from the record run at commit `4896cf1` unless another run is named.
-
-| Target | Specification | Result |
-|---|---|---|
-| Change | sticky loss-of-lock flag per arm in `STATUS`, `ID` version 2 | bench 12 of 12 runs on RTL and both netlists, every `STATUS` read checked against the model; equivalence with the patched RTL's synthesis |
-| Start | the routed `sbt4` of release 1.1, byte for byte | DEF and netlist match eco/sbt4_start.sha256 (`make eco-start`); a changed start is refused (`make eco-start-bad`) |
-| Frozen | pins, pin order, outline, placement and clock tree of the start | unchanged but for the eight flag registers and one leaf buffer on the `pclk` tree |
-| Cells added, removed, moved | at most 102, 0 and 0 (trial run with 20% margin) | 85, 0 and 0, none resized |
-| Nets rerouted | at most 264 | 220 |
-| Core clock, setup at the slow corner | 8.70 ns, 0.26 ns uncertainty | met, +0.972 ns (`sbt4`: +0.979 ns) |
-| Hold at the fast corner | 0.05 ns uncertainty | met, +0.093 ns; +0.121 ns into the macros |
-| Port budgets | as `sbt4` | met, APB input setup +3.070 ns (`sbt4`: +3.719 ns), every other group within 7 ps of `sbt4` |
-| Static drop per rail | 3%, of which the block takes 2% | VDD 0.17%, VSS 0.14% at 79.41 mW |
-| DC current density | within the kit's limits | worst 0.239 of the limit |
-| DRC and LVS | clean | 0 markers with the kit's main and extra rules, LVS clean |
-| Scan | eight chains, shifted on the routed netlist | chain 7 on `pclk` 728 flops (720 at `sbt4`), all eight shift |
-| Testbench | matches the model cycle for cycle | 100% of lines and branches, mutants 29 of 30 and 18 of 20 (`--seed 2`: 27 of 30, 20 of 20), no survivor in the new logic |
-| Hand-off | views and their check | abstract identical to `sbt4`'s, new timing views and constraints, `make views-check LEVEL=sbt4_eco1` passes |
+RELEASE-1.3-GOES-HERE
 
 ## What is closed and open
 
-Closed for release 1.2 (run record Functional ECO 1 on the four-channel
-block), with the items closed by earlier releases in the release history:
-
-- The loss-of-lock flags, made as functional ECO 1 within its goals.
-- The start check, which stops the ECO on a start with one cell moved.
-- The flag tests in the bench's twelve runs, with every `STATUS` read checked
-  against the model and no survivor in the new logic.
+CLOSED-1.3-GOES-HERE
 
 Open and known:
 
@@ -181,5 +126,5 @@ versions and which step each runs are listed in
 - [doc/interface.rst](doc/interface.rst): ports, registers, record timing and collision outcomes
 - [doc/integration.rst](doc/integration.rst): the guide for chip integration and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the reviews of the plan and the tests that cover them
-- [doc/release_history.rst](doc/release_history.rst): the verdicts, targets and closed items of earlier releases
+- [doc/release_history.rst](doc/release_history.rst): the verdicts, targets and closed items of releases 1.0 to 1.2
 - [runs/](runs/): the run table and a record of each run that decided something
