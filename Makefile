@@ -780,6 +780,25 @@ $(STAMPS)/equivalence.inputs: $(PLACED).def FORCE
 	@flow/hash_inputs.sh $@ $(PLACED).odb $(RTL_FILES) flow/write_netlist.tcl tools/flow.mk \
 	    -- CHANNELS=$(CHANNELS) '$(EQUIVALENCE_VERSION)'
 
+# Equivalence of the routed netlist with the RTL
+# Sign-off's RTL comparison leaves the products of the mixers and the voter to random
+# cycles, so this proves the netlist that it reads with the recipe above. The target
+# reads the routed layout as it is and never rebuilds it, so run make gds first.
+EQUIVALENCE_ROUTED = $(BUILD)/equivalence-routed
+.PHONY: equivalence-routed
+
+equivalence-routed:
+	@test -f $(RESULTS)/6_final.odb || { echo "equivalence-routed: FAIL, no $(RESULTS)/6_final.odb"; exit 1; }
+	@set -e; mkdir -p $(EQUIVALENCE_ROUTED); folder=$$(realpath $(EQUIVALENCE_ROUTED)); \
+	rm -rf $$folder; mkdir -p $$folder/in; \
+	echo "equivalence-routed: $(RESULTS)/6_final.odb against the RTL in $$folder"; \
+	env SBT_ODB=$(RESULTS)/6_final.odb SBT_NETLIST=$$folder/in/placed.v \
+	    $(call pnr_script,flow/write_netlist.tcl) > $$folder/netlist.log 2>&1; \
+	cp -R $(SYNTH_DIR)/stages $$folder/in/stages; \
+	( $(call equivalence,$$folder,$(realpath $(MACRO_SLOW_LIB)),$(abspath $(RTL_FILES)),CHANNELS=$(CHANNELS)) ) || \
+	    { tail -5 $$folder/equivalence.log; echo "equivalence-routed: FAIL"; exit 1; }; \
+	tail -1 $$folder/equivalence.log
+
 # Sign-off on the placed design
 early: $(PLACED).def
 	$(SIGNOFF) run $(SBT_SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/signoff/early
