@@ -432,3 +432,136 @@ port can show the change that sign-off makes. The bench already catches the
 change that the wording suggests. No formal proof was run, so the equivalence
 rests on the argument above and the runs. The report's wording is left as a
 question on the command, not on the bench.
+
+Products left to random cycles
+------------------------------
+
+Sign-off's ``rtl`` check compares the routed netlist with the RTL register by
+register, and rests whatever its proof leaves open on 64 random runs of 20,000
+cycles. It passes at ``sbt4_eco1`` and ``sbt4``, but at both levels it leaves
+the middle bits of the multiplier products in the two mixers and the voter to
+the random runs, which found no difference. The first names in its note are
+products of the in-phase sample with the cosine. The cosine registers
+themselves (``cosine`` and ``cosine_magnitude``) are proved.
+
+Each run below was ``signoff run signoff/LEVEL.toml --only rtl -j 4`` at
+commit b543af1, on the routed layouts of the build at hand, with its output
+folder outside the build:
+
+=========  ===  ============================  ===========================  =====
+Level      Run  Points left to random cycles  Register next states proved  Time
+=========  ===  ============================  ===========================  =====
+sbt4_eco1  1    421 of 31,720                 9,362 of 9,783               322 s
+sbt4_eco1  2    251 of 31,720                 9,532 of 9,783               301 s
+sbt4_eco1  3    251 of 31,720                 9,532 of 9,783               316 s
+sbt4       1    249 of 31,696                 9,526 of 9,775               308 s
+=========  ===  ============================  ===========================  =====
+
+Every other item was proved in every run: the 99 outputs, each register's
+clock, edge, reset and set, and the 2,272 macro inputs. From run 1 at
+``sbt4_eco1``::
+
+    PASS  rtl          7 of 7 items passed, 322 s
+            note: not a full proof: 421 of 31720 compare points rest on 20000 random cycles
+            (g_mixer[0].u_mixer.i_cosine_high[10], g_mixer[0].u_mixer.i_cosine_high[11],
+            g_mixer[0].u_mixer.i_cosine_high[12] and 418 more)
+
+The check lists the open points in ``points.txt`` in its folder. In runs 2
+and 3 at ``sbt4_eco1`` and at ``sbt4`` they are products and two or three
+bits of the mixers' rounded sums:
+
+===============================================  =====  =====  ===================  ===================
+Registers                                        Count  Width  Open at sbt4_eco1    Open at sbt4
+===============================================  =====  =====  ===================  ===================
+Mixer products ``*_high`` (sample bits 11 to 6)  8      19     88, in bits 6 to 17  86, in bits 6 to 16
+Mixer products ``*_low`` (sample bits 5 to 0)    8      20     91, in bits 6 to 17  90, in bits 6 to 17
+Mixer outputs ``mix_i``, ``mix_q``               4      16     2                    3
+Voter ``partial_i_high``, ``partial_q_high``     2      24     36, in bits 6 to 23  36, in bits 6 to 23
+Voter ``partial_i_low``, ``partial_q_low``       2      25     34, in bits 6 to 22  34, in bits 6 to 22
+===============================================  =====  =====  ===================  ===================
+
+Run 1 at ``sbt4_eco1`` left the same registers from bit 4 up, all 64 bits of
+the mixers' outputs, bits 10 to 32 of the voter's ``term``, three bits of
+``decision`` and ``read_row[8]``.
+
+Why the products stay open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No open register is a table output, a sign fold or a register that synthesis
+merged or stored inverted. The quarter-wave tables feed ``sine_magnitude``
+and ``cosine_magnitude``, whose bits have cones of 144 to 628 cells in the
+synthesized netlist, and the sign stage feeds ``sine`` and ``cosine``. All of
+them are proved. Synthesis's record of its registers keeps every mixer and
+voter register under its own name and polarity, and the 164 registers that
+it stores inverted (the loop gains and ``dump_cycle``) are proved as well.
+
+What the open registers share is a multiplier. Each mixer forms eight
+products of a 6- or 7-bit half of the sample with the 14-bit sine or cosine,
+and the voter forms four of a 16-bit word with an 8- or 9-bit half.
+Synthesis lowers every multiply and sum to arrays of full adders that end in
+one carry-propagate adder. In that step the 20 multiplies and the additions,
+subtractions and compares around them become 1,976 full adders and 187
+carry-propagate adders, and the voter's four partial products are added into
+``term`` by one carry-save tree with the sign extensions folded into
+constants. Sign-off builds its own gates from the RTL's operators, so the two
+sides reach the same sums by different structures and share few internal
+signals. Its log shows that each SAT call of the proof stops at 3,000
+conflicts. The most partial products and carries meet in the middle columns
+of a product. In runs 2 and 3 the lowest six bits of every product are
+proved, as are the top bits of most, and the bits between are not. Size alone
+is not the cause. Bit 6 of mixer 0's ``i_cosine_low`` has a cone of 129 cells
+and stays open in every run, while table bits of up to 628 cells are proved.
+
+The boundary is set by the solver's budget, not by the logic. The routed
+netlists of ``sbt4`` and ``sbt4_eco1`` differ only in the ECO's 85 cells and
+nine rewired APB read data registers, and the mixer and voter RTL is the same
+at both levels, yet 249 and 251 points are left. In run 1 at ``sbt4_eco1``
+the last proof step wrote neither its log nor its list of remaining points.
+In runs 2 and 3 it took about 115 s on an input that differed only in its
+time stamp. The note of run 1 counted 421 points, which include all 251 of the
+later runs, and did not say that the step had not finished.
+
+Proof by the equivalence checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence step that CI runs at every level (``make equivalence``)
+proves the placed netlist against the RTL. ``make equivalence-routed`` runs
+the same recipe on the routed netlist that sign-off's ``rtl`` check reads.
+Both were run at both levels with ``THREADS=4``, each in a folder of its own
+outside the build (the placed runs with the recipe of ``make equivalence``
+pointed at such a folder), and every one ended with a proof:
+
+=========  ===============  ======  ============
+Level      Netlist          Result  Checker time
+=========  ===============  ======  ============
+sbt4_eco1  placed ECO       proved  39.7 s
+sbt4_eco1  routed           proved  39.8 s
+sbt4       placed           proved  38.7 s
+sbt4       routed           proved  43.8 s
+=========  ===============  ======  ============
+
+The checker compares the 99 outputs and the 2,272 macro input pins over
+every input sequence, with ``scan_en`` held low and the RTL free to start in
+whatever state serves. Registers are not paired one to one. Every one of
+the 421 registers of run 1 reaches an output or a macro input in the
+synthesized netlist, so any difference in them that could ever be seen is
+ruled out by these proofs. The products are not proved register by register,
+though. A run that paired the registers by name ended without an answer,
+because the reference's register names do not pair with the netlist's. The
+proof does not depend on synthesis's intermediate netlists, since it also
+passed without them on the placed ECO netlist (20.8 s).
+
+``make equivalence-routed`` fails on a copy of the routed ECO database in
+which an ``sg13g2_nor2_1`` was swapped for an ``sg13g2_nand2_1``. It feeds
+the xor gate that drives the D input of
+``g_mixer[0].u_mixer.i_cosine_high[10]``. The checker gave no answer after
+769 s, and the target failed, because only a proof passes it.
+
+The ``rtl`` check passes, so nothing is pending in sign-off. Its proof of the
+mixer and voter products stays incomplete at both levels that were run, and
+the number of open points moves between runs on the same input. This is an
+open item of sign-off's check, not of the design, and the equivalence
+checker's proof of the routed netlist (``make equivalence-routed``) stands in
+for the part that rests on random cycles. CI does not run that target. ``sbt``
+was not run, because its routed layout was not built for these runs, so
+whether its products stay open was not seen.
