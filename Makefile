@@ -836,7 +836,7 @@ supply-check:
 # Every check runs even after a failure, so that one run lists every miss. Only a
 # SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
 SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan port-report port-report-bad \
-    macro-hold macro-hold-bad withdrawn-test views-check $(if $(SBT_ECO_START),eco-start-bad)
+    macro-hold macro-hold-bad withdrawn-test views-check equivalence-routed $(if $(SBT_ECO_START),eco-start-bad)
 SIGNOFF_ARGS = -j 12
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
@@ -892,7 +892,7 @@ $(PICTURES)/layout.png: $(RESULTS)/6_final.gds.done flow/picture.tcl
 
 $(PICTURES)/floorplan.png: $(RESULTS)/6_final.gds.done scripts/floorplan_picture.py
 	@python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEFS) $(MACRO_LEF) \
-	    --output $@ --title "Sampit-SBT $(LEVEL) floorplan by unit" --note "Drawn from 6_final.def"
+	    --output $@ --title "Sampit-SBT $(LEVEL) by unit" --note "Drawn from 6_final.def"
 
 clean:
 	rm -rf $(BUILD)/*
