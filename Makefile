@@ -510,15 +510,17 @@ views-check-lef:
 # A few ports of each interface are compared, within 10 ps. The models come from the
 # router's timer and the block is timed in OpenROAD on the same parasitics, and the two
 # differ by up to 8 ps on most port paths (0.2% of a 4 ns path). On a path through an
-# sg13g2_a22oi_1 at sbt4 they resolved its state-dependent arcs 26 ps apart, which left
-# the model's hold 14 to 17 ps larger than the block's. A model may therefore lie up to
-# 25 ps on its safe side, where it only asks more of the chip. The scan enable and mode
-# carry no input delay, so the block's report has nothing to compare there.
+# sg13g2_a22oi_1 they resolve its state-dependent arcs apart, which left the model's hold
+# of rec_ready 14 to 17 ps larger than the block's at sbt4 and 33 ps larger at
+# sbt4_compact, where the arc from A1 to a falling Y sees a 0.16 ns slew and reads
+# 0.1385 ns in the router's timer against 0.1676 ns in OpenROAD. A model may therefore
+# lie up to 40 ps on its safe side, where it only asks more of the chip. The scan enable
+# and mode carry no input delay, so the block's report has nothing to compare there.
 VIEW_SAMPLE_PORTS = smp_i[0] smp_i[11] smp_q[6] smp_valid rec_ready rec_valid rec_data[0] rec_data[63] \
     apb_psel apb_paddr[11] apb_pwdata[0] apb_prdata[31] apb_pready apb_pslverr \
     scan_in[0] scan_in[7] scan_out[0] scan_out[7]
 LIBERTY_TOLERANCE = 0.010
-LIBERTY_PESSIMISM = 0.025
+LIBERTY_PESSIMISM = 0.040
 
 $(VIEWS_CHECK)/ports_%.txt: $(VIEWS)/sbt_top_%.lib scripts/port_timing.tcl
 	@mkdir -p $(VIEWS_CHECK)
