@@ -473,3 +473,42 @@ table against the released DEF (pins, pin order, outline, placement and clock
 tree) and goals on the change's size from a trial run of the ECO script with
 20% margin: at most 102 cells added, 264 nets rerouted, and no cell removed
 or moved.
+
+Compact four-channel derivative
+-------------------------------
+
+``sbt4_compact`` is the four-channel block for the next chip's slot, a die of
+at most 3.70 mm2 with the shape, edges and pin order of ``sbt4``. Its function
+is release 1.2's: the frozen RTL and bench with the patches in eco/, which make
+applies to a copy, synthesized and laid out from the start, so ``ID`` reads
+version 2 and the loss-of-lock flags are there. Ports, clocks, modes,
+constraints and every budget are those of ``sbt4``.
+
+The outline follows from the first synthesis of the patched sources by the rule
+above, at 65% starting utilization instead of 52%: 65,736 cells and 1,140,674
+um2 of standard cells with scan flops give a core of 2,324.64 x 1,549.80 um and
+a die of 2,344.80 x 1,572.48 um (3,687,151 um2, 80% of ``sbt4``'s). It was
+fixed at that synthesis, and the sign-off configuration holds it as a goal.
+
+The macros keep the topology of ``sbt4``. The two columns with their 72 um gap
+take 1,641 um of the core's width. The blocks start 470 um from the west core
+edge, which keeps the 101 north pins at their 4.32 um pitch and positions from
+the west corner, and leave 212 um for the east region. The middle band is 620
+um high. The placer fills the core outside the macros to about 57%, against
+38% at ``sbt4``, and a soft blockage keeps cells out of the middle of each pin
+channel, 16 um clear of the macros, so that the read registers stand alone in
+the two rows beside the pins.
+
+The clock trunk, tree and grid are those of ``sbt4``. The root stays at the
+core's centre, and the farthest sinks lie only 2 to 8% nearer to it, so
+insertion is expected near ``sbt4``'s. The TopMetal1 straps keep their 151.2 um
+pitch. With the same power over 80% of the core, each strap carries about 12%
+more current and the cells draw up to 37% more a rail length, which is expected
+to take the static drop from 0.17% to about 0.25% of the supply, far inside
+the block's 2%.
+
+Timing repair differs from ``sbt4`` in three settings of the level, each
+removing cells that no limit needs: the floorplan's repair on wire load models
+is left out, repair after the tree and on the global route changes only the
+cells of failing paths, and the macros' tied pins share a tie cell, eight pins
+a cell.
