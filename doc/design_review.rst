@@ -150,3 +150,32 @@ Also taken into the interface description: a fall within the first snapshot
 period after an APB reset is not flagged. New flag registers join ``pclk``
 leaf buffers only within the fanout limit of 8, and the new leaf buffer is
 listed in the frozen table.
+
+Compact derivative review
+-------------------------
+
+The plan of the compact four-channel derivative was read against the
+requirements, the plan and the released ``sbt4`` and ``sbt4_eco1`` as built,
+for the floorplan in the smaller slot, the lock and the supply grid.
+
+====  ========================================================  ========  ========================================================  =============================================
+ID    Failing case                                              Severity  Fix                                                       Covered by
+====  ========================================================  ========  ========================================================  =============================================
+C1    A west region of about 380 um with a 3.4 um north pin     Medium    The west region is 470 um, which keeps the 4.32 um pitch  Floorplan runs and density map in the compact
+      pitch packs the west units at 74 to 80% beside the pin              and positions of the north pins and leaves 212 um for     level's run record (runs/sbt4_compact.rst,
+      wires, the clock root and the input delay cells, while              the east region. The placer then fills west, middle       ``make regions``); ``make check-floorplan`` with
+      the east region holds only the record queue.                        and east to 55 to 56% each.                               the pin pitch item and its bad input; the
+                                                                                                                                    global route judge
+C2    With the compact outline outside the lock, a landing      Medium    The lock holds the chip's slot as a goal on               Sign-off ``goals`` at ``sbt4_compact``
+      that lowers the starting utilization to 60% gives a                 ``die_area_um2`` of at most 3,700,000 um2, and the
+      die of about 3.98 mm2 and every check still passes.                 level's configuration carries the 3,687,152 um2 derived
+                                                                          at 65% from the first synthesis.
+C3    A shared repair setting changed to cut ``sbt4``'s         Medium    The lock holds ``rtl/``, ``tb/``, ``constraints/``, the   ``make eco-start`` in CI's ``sbt4_eco1`` leg on
+      repair cells changes ``sbt4``'s routed database, and                released design files and eco/ with the start             every landing; ``make signoff LEVEL=sbt4`` at
+      rewritten checksums make release 1.2's ECO a new                    checksums. Every compact setting stands behind a          the release rebuilding release 1.1 byte for
+      implementation with every check passing.                            per-level variable that ``sbt4`` leaves unset.            byte
+C4    With the same power over 80% of the core, fewer straps    Low       The strap pitch stays 151.2 um, set from ``sbt4``'s       Sign-off ``ir`` and ``make em-check`` at
+      carry about 12% more current each and the current                   measured 0.17% and 0.14% and 0.239 of the                 ``sbt4_compact``
+      density under the denser cells rises by up to 37%, not              electromigration limit scaled by those factors, which
+      the same current as the plan said.                                  stays far inside the block's 2% and the kit's limits.
+====  ========================================================  ========  ========================================================  =============================================
