@@ -137,9 +137,58 @@ the flow's own and defaults to 0, so ``sbt4`` rebuilds as before when it
 stays unset. The tie cells of the macros can only be joined by a hook after
 the placement repair.
 
+At the compact level
+--------------------
+
+``sbt4_compact`` takes three settings of its own, each behind a variable
+that ``sbt4`` leaves unset, so that ``sbt4`` still rebuilds byte for byte:
+
+* ``REMOVE_ABC_BUFFERS = 1``, as proposed above.
+* ``SBT_REPAIR_FEW_CELLS = 1`` with ``SKIP_INCREMENTAL_REPAIR = 1``: after the
+  tree and on the global route, timing repair changes only the cells of
+  failing paths (``repair_timing -few_cells``), in the level's own hooks. In a
+  trial build to GDS without it, the tree stage's repair still added 1,064
+  ``rebuffer`` cells and the global route's 1,081 buffers with no setup
+  violation, and the flow's final report read setup +0.63 ns. With it, the
+  two stages added only hold cells and the fanout and slew buffers of
+  ``repair_design``, and the final report read +0.45 ns.
+* ``SBT_MACRO_TIE_FANOUT = 8``: flow/macro_ties.tcl joins the macros' tied
+  pins, eight neighbouring pins of one macro to a tie cell, before the
+  placement repair, and marks the shared nets dont-touch, because the
+  repair otherwise splits them again (1,440 tie cells came back in the first
+  build).
+
+The ``rebuffer`` cells of timing-driven global placement stay, because they
+are the buffer trees that the fanout, slew and capacitance limits need. The
+routed compact layout against ``sbt4_eco1`` (whose cells are those of
+``sbt4`` with the ECO's 85), from ``make repair-cells`` at both levels, with
+the clock tree cells and the totals from the routed DEF files:
+
+=================  ==================  ==================  =============  ==================================
+Group              ``sbt4_eco1``       ``sbt4_compact``    Change         Added at, compact
+                   cells (um2)         cells (um2)
+=================  ==================  ==================  =============  ==================================
+``rebuffer``       8,875 (62,960)      8,837 (62,203)      -38            global placement 8,837
+``fanout``         2,576 (19,135)      1,245 (9,184)       -1,331         placement 884, global route 361
+``load_slew``      177 (2,061)         474 (5,349)         +297           placement 471, global route 3
+``max_cap``        11 (100)            1 (7)               -10            placement 1
+``hold``           464 (4,665)         287 (2,914)         -177           tree 165, global route 122
+Port buffers       183 (1,475)         186 (1,548)         +3             placement
+Tie cells          2,854 (20,713)      1,347 (9,776)       -1,507         floorplan, 216 of them shared
+Clock tree         1,606 (29,384)      1,675 (29,892)      +69            tree and read register alignment
+All cells          77,222 (1,240,395)  75,028 (1,223,082)  -2,194         without fill and antenna cells
+=================  ==================  ==================  =============  ==================================
+
+Port buffers are the ``input``, ``output`` and ``port_buffer`` groups. The
+repair and tie cells fell by 2,763 cells and 19,640 um2. The synthesized
+logic grew by 500 cells and 2,403 um2 (51,193 against 50,693, registers
+unchanged at 9,783): synthesis of the patched RTL maps about 530 more logic
+cells and 429 fewer buffers than that of the frozen RTL, where the ECO added
+74 gates to ``sbt4``. The clock tree grew by 69 buffers.
+
 Not done
 --------
 
-No trial went past global routing, so none was timed by sign-off, and no
-setting was built with more than one placement seed. The slack through the
+No trial on ``sbt4`` went past global routing, so none was timed by
+sign-off, and no setting was built with more than one placement seed. The slack through the
 removed cells was read on the placement estimate only.

@@ -64,3 +64,10 @@ rec-sbt4_eco1,signoff,0.972,,0.093,,0,1240405,,"sbt4_eco1 make signoff-record at
 rel12-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff at 7d534aa in a second checkout, DEF identical to release 1.1, SIGNOFF PASS with 30 checks (record compared), every own check passes"
 rel12-sbt4,signoff,0.979,,0.092,,0,1239100,,"sbt4 make signoff at 7d534aa in a second checkout, DEF and netlist identical to release 1.1, SIGNOFF PASS with 30 checks (record compared), every own check passes"
 rel12-sbt4_eco1,signoff,0.972,,0.093,,0,1240405,,"sbt4_eco1 make signoff at 7d534aa in a second checkout, start matched, ECO DEF identical to the record run, SIGNOFF PASS with 31 checks (record compared), every own check passes; a first try beside the other two levels was killed for lack of memory"
+c4-fp1,place,0.491,0.000,-0.299,119,,,,"sbt4_compact first floorplan at 91d1c51's settings without the pin channel blockage: 96 overflowing gcell edges in the north pin channel beside the column gap, 16 in the south one, 7 in the north gap; channel 1's logic in the north pin channel"
+c4-fp2a,place,,,,,,,,"sbt4_compact with a partial blockage (30%) over each whole pin channel: the detailed placer refused the read registers locked under it (DPL-9532)"
+c4-fp2b,place,-2.770,-86.625,-0.270,3170,,,,"sbt4_compact with a partial blockage (30%) 16 um clear of the macros: channels empty, long unbuffered wires, 2481 overflowing edges in the channels and gaps"
+c4-fp3,place,-0.472,-13.087,-0.164,0,,,,"sbt4_compact with a soft blockage 16 um clear of the macros: no overflow in channels or gaps"
+c4-fpA,place,,,,19,,,,"sbt4_compact at placement density 0.70 without blockage: 19 overflowing edges in the pin channels"
+c4-r1,signoff,,,,2,0,1227050,,"sbt4_compact routed with the soft blockage, REMOVE_ABC_BUFFERS and shared macro tie cells (split again by placement repair): flow setup +0.63 ns, 2787 tie cells; sign-off slack, electrical, clocks, routing, antenna, grid, macros, placement pass"
+c4-r2,signoff,0.349,,0.071,2,0,1223082,,"sbt4_compact with repair of failing paths only after the tree and on the global route and dont_touch shared ties (de58680): 1347 tie cells, 10843 repair buffers; sign-off slack, electrical, clocks, power 79.147 mW and ir 0.18% pass (--only, build identical to the later record)"
