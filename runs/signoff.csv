@@ -33,6 +33,23 @@ sbt4,setup_slack_ns,0.979343
 sbt4,synth_cells,65638
 sbt4,timed_endpoints,44453
 sbt4,wire_length_um,4.76855e+06
+sbt4_compact,bench_cycles_per_sample,4
+sbt4_compact,bench_full_history_from_ns,1.82888e+07
+sbt4_compact,bench_full_history_to_ns,1.85738e+07
+sbt4_compact,bench_history_read_cycles,4
+sbt4_compact,cell_area_um2,1.22309e+06
+sbt4_compact,core_area_um2,3.60273e+06
+sbt4_compact,die_area_um2,3.68715e+06
+sbt4_compact,excepted_endpoints,6686
+sbt4_compact,exceptions,10
+sbt4_compact,hold_slack_ns,0.070551
+sbt4_compact,max_delays_ns,68.7
+sbt4_compact,period_ns,8.7
+sbt4_compact,power_mw,79.1466
+sbt4_compact,setup_slack_ns,0.348799
+sbt4_compact,synth_cells,65736
+sbt4_compact,timed_endpoints,44501
+sbt4_compact,wire_length_um,4.70819e+06
 sbt4_eco1,bench_cycles_per_sample,4
 sbt4_eco1,bench_full_history_from_ns,1.82888e+07
 sbt4_eco1,bench_full_history_to_ns,1.85738e+07
