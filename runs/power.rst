@@ -2,11 +2,10 @@ Power by group and unit
 =======================
 
 The four-channel block after functional ECO 1 draws 79.41 mW at the typical
-corner over sign-off's window of 16 dumps with every history full. This
-record splits that figure by kind of cell and by unit, and shows why about
-four fifths of it goes into clocking. Each table has one column pair per
-level, so that a second level can be added beside ``sbt4_eco1`` from the same
-script.
+corner over sign-off's window of 16 dumps with every history full, and the
+compact four-channel block 79.15 mW. This record splits both figures by kind
+of cell and by unit, and shows why about four fifths go into clocking. Each
+table has one column pair per level, made by the same script.
 
 Run
 ---
@@ -70,28 +69,39 @@ Power by group
 --------------
 
 The groups match sign-off's own sequential, clock, combinational and macro
-figures to the last digit shown (44.758, 18.691, 11.987 and 3.971 mW).
+figures to the last digit shown (``sbt4_eco1``: 44.758, 18.691, 11.987 and
+3.971 mW; ``sbt4_compact``: 44.599, 18.726, 11.851 and 3.971 mW).
 
-============================================  ===============  ===============
-Group                                         sbt4_eco1, mW    sbt4_eco1, %
-============================================  ===============  ===============
-Flops, 9,783 cells                            44.758           56.36
-Flops, internal                               43.319
-Flops, switching                              1.432
-Flops, leakage                                0.007
-Clock tree, 1,620 cells                       18.691           23.54
-Clock buffers and inverters of ``clk``        17.748           22.35
-Clock buffers and inverters of ``pclk``       0.892            1.12
-Clock gates                                   0.051            0.06
-Logic and buffers                             11.987           15.10
-Logic                                         8.119            10.23
-Repair buffers                                3.861            4.86
-Port buffers                                  0.007            0.01
-Macros                                        3.971            5.00
-Macros, as the instance report gives them     0.291            0.37
-Macros, read energy added by configuration    3.680            4.63
-Total                                         79.407           100.00
-============================================  ===============  ===============
+============================================  =========  ======  ============  ======
+Group                                         sbt4_eco1  %       sbt4_compact  %
+                                              mW                 mW
+============================================  =========  ======  ============  ======
+Flops, 9,783 cells                            44.758     56.36   44.599        56.35
+Flops, internal                               43.319             43.341
+Flops, switching                              1.432              1.251
+Flops, leakage                                0.007              0.007
+Clock tree                                    18.691     23.54   18.726        23.66
+Clock buffers and inverters of ``clk``        17.748     22.35   17.989        22.73
+Clock buffers and inverters of ``pclk``       0.892      1.12    0.685         0.87
+Clock gates                                   0.051      0.06    0.052         0.07
+Logic and buffers                             11.987     15.10   11.851        14.97
+Logic                                         8.119      10.23   8.292         10.48
+Repair buffers                                3.861      4.86    3.551         4.49
+Port buffers                                  0.007      0.01    0.008         0.01
+Macros                                        3.971      5.00    3.971         5.02
+Macros, as the instance report gives them     0.291      0.37    0.291         0.37
+Macros, read energy added by configuration    3.680      4.63    3.680         4.65
+Total                                         79.407     100.00  79.147        100.00
+============================================  =========  ======  ============  ======
+
+The clock tree holds 1,620 cells at ``sbt4_eco1`` and 1,689 at
+``sbt4_compact``. The ``sbt4_compact`` column comes from the record run of
+that level, ``make signoff-record LEVEL=sbt4_compact`` at commit 2b37779,
+broken down by::
+
+    make power-breakdown LEVEL=sbt4_compact POWER_OUT=<the record run's sign-off folder>
+
+    power-breakdown: pass, the 183738 instances and added macro power sum to 79.147 mW, sign-off's total 79.147 mW
 
 The script splits every group into internal, switching and leakage power,
 and only the flops' split is copied here. The 169,719 fill and antenna cells
@@ -100,42 +110,42 @@ draw nothing.
 Power by unit
 -------------
 
-==============================================  ===============  ===============
-Unit or cell prefix                             sbt4_eco1, mW    sbt4_eco1, %
-==============================================  ===============  ===============
-``g_channel[0].u_channel``                      5.901            7.43
-``g_channel[1].u_channel``                      6.150            7.75
-``g_channel[2].u_channel``                      5.919            7.45
-``g_channel[3].u_channel``                      5.987            7.54
-``g_mixer[0]``, enable register                 0.005            0.01
-``g_mixer[0].u_gate``                           0.005            0.01
-``g_mixer[0].u_mixer``                          5.164            6.50
-``g_mixer[1]``, enable register                 0.005            0.01
-``g_mixer[1].u_gate``                           0.005            0.01
-``g_mixer[1].u_mixer``                          5.090            6.41
-``u_apb``                                       1.126            1.42
-``u_cdc``                                       10.348           13.03
-``u_history``                                   4.946            6.23
-``u_records``                                   2.822            3.55
-``u_sample_in``, the sample input               0.583            0.73
-``u_voter``                                     2.657            3.35
-Synthesized logic shared by several units       0.184            0.23
-``ANTENNA``, antenna diodes                     0.000            0.00
-``FILLER``, fill                                0.000            0.00
-``clkbuf``, clock tree                          18.509           23.31
-``clock_align``, read register alignment        0.045            0.06
-``clock_trunk``, clock trunk                    0.086            0.11
-``eco1``, cells of functional ECO 1             0.002            0.00
-``fanout``, fanout repair                       0.665            0.84
-``hold``, hold repair                           0.012            0.01
-``input``, input port buffers                   0.005            0.01
-``load_slew``, slew repair                      0.030            0.04
-``max_cap``, capacitance repair                 0.004            0.01
-``output``, output port buffers                 0.001            0.00
-``port_buffer``, port buffers beside the pins   0.002            0.00
-``rebuffer``, timing repair                     3.150            3.97
-Total                                           79.407           100.00
-==============================================  ===============  ===============
+==============================================  ================  ================  ================  ================
+Unit or cell prefix                             sbt4_eco1, mW     sbt4_eco1, %      sbt4_compact, mW  sbt4_compact, %
+==============================================  ================  ================  ================  ================
+``g_channel[0].u_channel``                      5.901             7.43              5.898             7.45
+``g_channel[1].u_channel``                      6.150             7.75              6.100             7.71
+``g_channel[2].u_channel``                      5.919             7.45              5.975             7.55
+``g_channel[3].u_channel``                      5.987             7.54              5.953             7.52
+``g_mixer[0]``, enable register                 0.005             0.01              0.005             0.01
+``g_mixer[0].u_gate``                           0.005             0.01              0.006             0.01
+``g_mixer[0].u_mixer``                          5.164             6.50              5.118             6.47
+``g_mixer[1]``, enable register                 0.005             0.01              0.005             0.01
+``g_mixer[1].u_gate``                           0.005             0.01              0.006             0.01
+``g_mixer[1].u_mixer``                          5.090             6.41              5.107             6.45
+``u_apb``                                       1.126             1.42              1.121             1.42
+``u_cdc``                                       10.348            13.03             10.360            13.09
+``u_history``                                   4.946             6.23              5.013             6.33
+``u_records``                                   2.822             3.55              2.823             3.57
+``u_sample_in``, the sample input               0.583             0.73              0.595             0.75
+``u_voter``                                     2.657             3.35              2.724             3.44
+Synthesized logic shared by several units       0.184             0.23              0.106             0.13
+``ANTENNA``, antenna diodes                     0.000             0.00              0.000             0.00
+``FILLER``, fill                                0.000             0.00              0.000             0.00
+``clkbuf``, clock tree                          18.509            23.31             18.551            23.44
+``clock_align``, read register alignment        0.045             0.06              0.022             0.03
+``clock_trunk``, clock trunk                    0.086             0.11              0.101             0.13
+``eco1``, cells of functional ECO 1             0.002             0.00              none
+``fanout``, fanout repair                       0.665             0.84              0.417             0.53
+``hold``, hold repair                           0.012             0.01              0.002             0.00
+``input``, input port buffers                   0.005             0.01              0.007             0.01
+``load_slew``, slew repair                      0.030             0.04              0.168             0.21
+``max_cap``, capacitance repair                 0.004             0.01              0.000             0.00
+``output``, output port buffers                 0.001             0.00              0.001             0.00
+``port_buffer``, port buffers beside the pins   0.002             0.00              0.000             0.00
+``rebuffer``, timing repair                     3.150             3.97              2.963             3.74
+Total                                           79.407            100.00            79.147            100.00
+==============================================  ================  ================  ================  ================
 
 Summed over the four channels, ``u_nco`` takes 11.021 mW, ``u_costas``
 8.789 mW, the two integrators 1.787 and 1.804 mW and ``u_combiner``
@@ -211,6 +221,21 @@ enables would leave the RTL unchanged but change the synthesis and the
 netlist that the equivalence check compares, and this record does not judge
 them.
 
+The compact block
+-----------------
+
+``sbt4_compact`` draws 79.147 mW on the same workload and corner, 0.26 mW
+less than ``sbt4_eco1`` and within its limit of 79.41 mW. The smaller die
+and the fewer repair cells took 0.31 mW from the repair buffers and
+0.21 mW from ``pclk``'s shorter tree, while the denser ``clk`` tree drew
+0.24 mW more, the synthesized logic 0.17 mW more and the flops 0.16 mW
+less. The flops' clock pins and the clock tree, about three quarters of the
+total at both levels, are set by the
+registers that the frozen RTL clocks at every cycle, so the compact layout
+can move the total by little. A cut of the size that the never-loading
+load-enable registers suggest (23.9 mW at ``sbt4_eco1``) needs register
+clock gating in the RTL, which this level may not change.
+
 Refused reports
 ---------------
 
@@ -240,4 +265,3 @@ Not checked
   for this workload and window alone.
 * Repair buffers are shown by name and not traced to the units that they
   serve (3.861 mW, of which ``rebuffer`` cells take 3.150 mW).
-* The ``sbt4_compact`` columns are still to be added.
