@@ -9,11 +9,14 @@ Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
 the chip. This guide gives what you need to place the block, feed it, clock
 it, test it and time it.
 
-Release 1.2 ships this block, ``sbt``, its four-channel derivative,
-``sbt4``, and ``sbt4_eco1``, which is ``sbt4`` with sticky loss-of-lock flags
-added by a functional ECO, all three signed off at one commit. Section
-Four-channel derivative gives what differs at ``sbt4``, and section
-Loss-of-lock flags at sbt4_eco1 what changes for you at ``sbt4_eco1``.
+Release 1.3 ships this block, ``sbt``, its four-channel derivative,
+``sbt4``, ``sbt4_eco1``, which is ``sbt4`` with sticky loss-of-lock flags
+added by a functional ECO, and ``sbt4_compact``, the function of
+``sbt4_eco1`` in a die of 80% of its area, all four signed off at one
+commit. Section Four-channel derivative gives what differs at ``sbt4``,
+section Loss-of-lock flags at sbt4_eco1 what changes for you at
+``sbt4_eco1``, and section Compact block at sbt4_compact what changes at
+``sbt4_compact``.
 ``sbt`` and ``sbt4`` are the designs of release 1.1. Since release 1.0, ``sbt`` takes ``clk``
 through a designed trunk, hold into its macros is repaired with more margin
 and its read registers are aligned at two corners, so its layout and clock
@@ -735,3 +738,109 @@ and every other port group is within 7 ps of ``sbt4``. The mean ``pclk``
 arrival in the constraints is 1.233 ns at the slow corner (1.232 ns at
 ``sbt4``), and ``clk``'s is unchanged. These figures come from the record
 run of ``sbt4_eco1`` at commit 4896cf1 (``make port-report`` and the views).
+
+Compact block at sbt4_compact
+-----------------------------
+
+``sbt4_compact`` is the four-channel block with ``sbt4_eco1``'s function in
+the next chip's slot of at most 3.70 mm2 (run record The compact four-channel
+block). Build its views with ``make gds views LEVEL=sbt4_compact``, in
+``build/sbt4_compact/views``, and check them with ``make views-check
+LEVEL=sbt4_compact``. The function, ``ID`` (version 2), the registers, the
+ports, the pin order, the clocks, the modes and the port budgets are those of
+``sbt4_eco1``. The outline, the pin positions on the west and east edges, the
+supply straps and feed points, the abstract and the timing views change.
+Every figure in this section comes from the record run of ``sbt4_compact``
+(``make signoff-record LEVEL=sbt4_compact``) at commit 2b37779.
+
+=====================================  ==========================================================
+Item                                   At ``sbt4_compact``
+=====================================  ==========================================================
+Die, um                                2,344.80 x 1,572.48 (3,687,151 um2, 80% of ``sbt4_eco1``)
+Core, um                               10.08, 11.34 to 2,334.72, 1,561.14
+Macros                                 Eight banks, the north block 472.6 um from the west core
+                                       edge, a middle band of 620.1 um
+Function, ``ID``, registers            As ``sbt4_eco1``
+Scan                                   As ``sbt4_eco1``: chains 0 to 6 on ``clk`` with 1,293 or
+                                       1,294 flops, chain 7 on ``pclk`` with 728
+Power, typical corner                  79.15 mW (79.41 mW at ``sbt4_eco1``)
+=====================================  ==========================================================
+
+Pins
+~~~~
+
+The pins keep their order, layers and pitch and stay on the same edges. The
+north pins keep their x positions from the west corner, because the macro
+blocks still start far enough east. The west and east pins stay centred on
+the middle band and move down with the smaller die:
+
+=====  =====  ==================================  ==================================
+Edge   Pins   ``sbt4`` and ``sbt4_eco1``          ``sbt4_compact``
+=====  =====  ==================================  ==================================
+West   27     y = 767.76 (``smp_q[0]``) to        y = 677.04 (``smp_q[0]``) to
+              986.16 um (``smp_i[11]``)           895.44 um (``smp_i[11]``)
+East   66     y = 658.56 (``rec_data[0]``) to     y = 567.84 (``rec_data[0]``) to
+              1,095.36 um (``rec_ready``)         1,004.64 um (``rec_ready``)
+North  101    x = 30.24 (``pclk``) to 462.24 um   x = 30.24 (``pclk``) to 462.24 um
+              (``scan_out[7]``)                   (``scan_out[7]``)
+=====  =====  ==================================  ==================================
+
+Supply
+~~~~~~
+
+The block's TopMetal1 straps keep their width, pitch and offset: 15 VDD
+straps from x = 99.28 to 2,216.08 um and 16 VSS straps from x = 23.68 to
+2,291.68 um. Lay the chip's TopMetal2 straps at a pitch of 151.2 um for each
+net from 37.8 um above the core, which gives 10 of each over the block and
+150 VDD and 160 VSS feed points (signoff/sbt4_compact.supply.toml). At 79.15
+mW each of the 10 VDD straps carries about 6.6 mA over the 2,325 um width, so
+feed each strap from both ends, as at ``sbt4``: at 1.45 mOhm/um a strap then
+drops I R L / 8 = 2.8 mV at its middle, against 11.1 mV from one end. The
+block's own drop from the crossings to the cells is 0.18% (2.2 mV) at the
+1.20 V supply.
+
+Clocks
+~~~~~~
+
+``clk`` enters through the same trunk as at ``sbt4``, with its root at the
+smaller core's centre. From ``make clock-tree LEVEL=sbt4_compact`` with the
+late derate over every register and macro clock pin:
+
+========  ===============  =========  ========  ==============  ======================
+Corner    Insertion, ns    Skew, ns   Sinks     Mean arrival,   Bank read registers
+                                                ns              after A_CLK, ns
+========  ===============  =========  ========  ==============  ======================
+slow      1.500 to 1.760   0.260      9,063     1.528           0.065 to 0.185
+typ       0.980 to 1.159   0.179      9,063     0.991           0.063 to 0.118
+fast      0.667 to 0.810   0.144      9,063     0.678           0.058 to 0.093
+========  ===============  =========  ========  ==============  ======================
+
+The mean ``pclk`` arrival in the constraints is 1.104 ns at the slow corner
+(typ 0.709, fast 0.479 ns), against 1.233 ns at ``sbt4_eco1``. Take the
+compact block's own constraints and timing views, because both mean
+arrivals changed.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets, drive and loads are those of ``sbt4``. The worst port slack of
+each group on sign-off's extraction of the routed block, from ``make
+port-report LEVEL=sbt4_compact`` in the record run:
+
+=================  ==================  ==================
+Ports              Setup, slow, ns     Hold, fast, ns
+=================  ==================  ==================
+``smp_*``          +2.729              +0.197
+``rec_ready``      +0.349              +0.394
+``rec_*`` outputs  +3.302              +0.263
+APB inputs         +3.751              +0.450
+APB outputs        +7.050              +0.506
+``scan_in``        +1.958              +0.341
+``scan_out``       +2.480              +0.488
+=================  ==================  ==================
+
+``rec_ready`` has the least setup slack, into the record queue's drop
+counters, and it sets the block's worst setup path. Its timing model asks 33 ps more
+hold of a falling ``rec_ready`` at the slow corner than OpenROAD's timing of
+the block, for the reason given in section Checking the views, which is the
+chip's safe side.

@@ -562,6 +562,37 @@ mixer and voter products stays incomplete at both levels that were run, and
 the number of open points moves between runs on the same input. This is an
 open item of sign-off's check, not of the design, and the equivalence
 checker's proof of the routed netlist (``make equivalence-routed``) stands in
-for the part that rests on random cycles. CI does not run that target. ``sbt``
-was not run, because its routed layout was not built for these runs, so
-whether its products stay open was not seen.
+for the part that rests on random cycles. CI does not run that target, but
+every whole ``make signoff`` runs it after sign-off among the project's own
+checks. ``sbt`` was not run alone, because its routed layout was not built for
+these runs.
+
+At ``sbt4_compact`` the record run (``make signoff-record
+LEVEL=sbt4_compact`` at commit 2b37779) left 419 of 31,720 compare points to
+the random cycles, again first in ``g_mixer[0].u_mixer.i_cosine_high``, and
+its own ``make equivalence-routed`` proved the routed netlist::
+
+    note: not a full proof: 419 of 31720 compare points rest on 20000 random cycles (g_mixer[0].u_mixer.i_cosine_high[10], ...
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+
+Compact level
+-------------
+
+The bench, coverage and mutants at ``sbt4_compact`` run on the patched
+sources, as at ``sbt4_eco1``. In the record run:
+
+==========================  =================================================
+Check                       Result
+==========================  =================================================
+Bench                       12 of 12 runs, on RTL and both netlists
+Coverage                    100% of lines and branches
+Mutants, default draw       29 of 30, 18 of 20 in control logic
+History latency             10,916 reads in 4 cycles, in both simulators
+Scan shift                  all 8 chains of the routed netlist
+Four-state reset            45,141 checks, every output known after reset
+==========================  =================================================
+
+The three survivors of the default draw are those of the other four-channel
+levels' draws and are discussed above: ``DROPS`` saturation
+(``drop_count != 16'hffff`` stuck at 1), the NCO's carry register with its
+advance inverted, and the stuck bank read enable.
