@@ -71,3 +71,8 @@ c4-fp3,place,-0.472,-13.087,-0.164,0,,,,"sbt4_compact with a soft blockage 16 um
 c4-fpA,place,,,,19,,,,"sbt4_compact at placement density 0.70 without blockage: 19 overflowing edges in the pin channels"
 c4-r1,signoff,,,,2,0,1227050,,"sbt4_compact routed with the soft blockage, REMOVE_ABC_BUFFERS and shared macro tie cells (split again by placement repair): flow setup +0.63 ns, 2787 tie cells; sign-off slack, electrical, clocks, routing, antenna, grid, macros, placement pass"
 c4-r2,signoff,0.349,,0.071,2,0,1223082,,"sbt4_compact with repair of failing paths only after the tree and on the global route and dont_touch shared ties (de58680): 1347 tie cells, 10843 repair buffers; sign-off slack, electrical, clocks, power 79.147 mW and ir 0.18% pass (--only, build identical to the later record)"
+rec-sbt4_compact,signoff,0.349,,0.071,,0,1223092,67.3,"sbt4_compact make signoff-record at 2b37779 in a second checkout, SIGNOFF PASS with 29 checks, 79.15 mW, VDD 0.18% VSS 0.16%, every own check passes, 51 min"
+rel13-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff at 54d121a in a second checkout, SIGNOFF PASS with 30 checks (record compared), every own check passes, 47 min beside sbt4_compact"
+rel13-sbt4,signoff,0.979,,0.092,,0,1239132,,"sbt4 make signoff at 54d121a in a second checkout, DEF and netlist identical to release 1.1, SIGNOFF PASS with 30 checks (record compared), every own check passes, 64 min"
+rel13-sbt4_eco1,signoff,0.972,,0.093,,0,1240405,,"sbt4_eco1 make signoff at 54d121a in a second checkout, start matched, ECO DEF identical to release 1.2, SIGNOFF PASS with 31 checks (record compared), every own check passes, 66 min"
+rel13-sbt4_compact,signoff,0.349,,0.071,,0,1223092,67.3,"sbt4_compact make signoff at 54d121a in a second checkout, DEF identical to the record run, SIGNOFF PASS with 30 checks (record compared), every own check passes, 53 min"
