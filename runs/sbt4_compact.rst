@@ -233,3 +233,14 @@ What failed on the way, and what stays open:
 * Setup is thinner than at ``sbt4_eco1`` (+0.349 against +0.972 ns). It is
   still met at every corner with the specification's uncertainty.
 * Power fell by only 0.26 mW (run record Power by group and unit).
+
+Release
+-------
+
+Commit 54d121a adds the record's figures to runs/signoff.csv. At that commit
+plain ``make signoff`` at each of the four levels, from empty build folders
+in second checkouts with the lock beside them, two at a time, ended
+``SIGNOFF PASS`` with the record compared and every own check passing
+(``sbt4_compact``: 30 passed, 53 minutes). Its layout equals that of the
+record run, ``sbt4`` equals release 1.1 byte for byte, and ``sbt4_eco1``'s
+ECO layout equals release 1.2's.
