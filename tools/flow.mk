@@ -14,7 +14,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # $(1) top, $(2) output folder, $(3) parameters, $(4) sources, $(5) kit folder.
 # Every macro view of the kit copy is read, so a withdrawn macro is an unknown module.
 SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
-SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdf* \
+# A level with inferred clock gates frees its gate cell.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold $(filter-out $(SBT_CLOCK_GATE_CELL),sg13g2_slgcp_1) sg13g2_dfrbp_* sg13g2_sdf* \
     sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 define synthesize
 mkdir -p $(2) && env SBT_TOP='$(1)' SBT_NETLIST=$(2)/$(1).v SBT_REPORT_DIR=$(2)/reports \
@@ -22,6 +23,8 @@ mkdir -p $(2) && env SBT_TOP='$(1)' SBT_NETLIST=$(2)/$(1).v SBT_REPORT_DIR=$(2)/
     SBT_SDC=constraints/sbt.sdc SBT_DONT_USE='$(SYNTH_DONT_USE)' \
     SBT_LIBERTY="$(STD_SLOW_LIB) $$(echo $(5)/lib/*_slow_1p08V_125C.lib)" \
     SBT_LEF="$(TECH_LEFS) $$(echo $(5)/lef/*.lef)" \
+    SBT_SYNTH_SDC='$(SBT_SYNTH_SDC)' SBT_CLOCK_GATE_CELL='$(SBT_CLOCK_GATE_CELL)' \
+    SBT_CLOCK_GATE_BITS='$(SBT_CLOCK_GATE_BITS)' SBT_CLOCK_GATE_EXCEPT='$(SBT_CLOCK_GATE_EXCEPT)' \
     gatesyn tools/synth.tcl > $(2)/synth.log 2>&1
 endef
 
@@ -54,7 +57,8 @@ SIGNOFF = signoff
 # $(2) macro Liberty, $(3) RTL sources, $(4) top parameter.
 # The scan outputs are taken off both sides and scan_en is held low, so the check is
 # on the functional mode. Several clocks need the control rule off, which leaves
-# glitches and crossings to the crossing check.
+# glitches and crossings to the crossing check. Inferred clock gates are proved as the
+# enables they replace, with the hints that synthesis wrote beside its stages.
 EQUIVALENCE_VERSION = $(shell eqcheck --version 2>/dev/null | head -1)
 define equivalence
 cd $(1) && gatesyn ref --top sbt_top -G $(4) --threads $(THREADS) --remove-port scan_out \
@@ -74,6 +78,7 @@ printf '%s\n' \
     "control_rule: off" \
     "constants: {scan_en: 0}" \
     "hints: ['in/stages']" \
+    $(if $(SBT_CLOCK_GATE_CELL),"clock_gates: as_enables") \
     "threads: $(THREADS)" \
     "budget_wall_s: 3600" > job.yaml && \
 eqcheck --config job.yaml > equivalence.log 2>&1

@@ -32,9 +32,26 @@ set_keep_registers
 
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SBT_SDC)
+if {[info exists ::env(SBT_SYNTH_SDC)] && $::env(SBT_SYNTH_SDC) ne ""} {
+    read_sdc $::env(SBT_SYNTH_SDC)
+}
+
+# Clock gating, at levels that ask for it
+# Each load enable of SBT_CLOCK_GATE_BITS (fewest and most) register bits becomes gates
+# of SBT_CLOCK_GATE_CELL; the registers of SBT_CLOCK_GATE_EXCEPT keep their enables.
+set clock_gating [expr {[info exists ::env(SBT_CLOCK_GATE_CELL)] && $::env(SBT_CLOCK_GATE_CELL) ne ""}]
+if {$clock_gating} {
+    lassign $::env(SBT_CLOCK_GATE_BITS) least most
+    set_clock_gating -cells $::env(SBT_CLOCK_GATE_CELL) -min_bits $least -max_bits $most \
+        -except $::env(SBT_CLOCK_GATE_EXCEPT)
+}
 
 # Build
 synthesize -stages $::env(SBT_STAGES)
+if {$clock_gating} {
+    # The gates' hints for the equivalence check, beside the stages
+    write_hints $::env(SBT_STAGES)
+}
 
 # Write results
 write_netlist $netlist
