@@ -6,7 +6,7 @@
 # the same function laid out from the start in the chip's smaller slot. Each level builds
 # in a folder of its own, so levels can be built side by side.
 LEVEL = sbt
-LEVELS = sbt sbt4 sbt4_eco1 sbt4_compact
+LEVELS = sbt sbt4 sbt4_eco1 sbt4_compact sbt4_lp
 include flow/$(LEVEL).mk
 BUILD = build/$(LEVEL)
 STAMPS = $(BUILD)/stamps
@@ -163,8 +163,11 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 	@$(OUTLINE) $@ | head -2
 
 $(STAMPS)/synth.inputs: $(KIT_MANIFEST) $(ECO_SOURCE_DONE) FORCE
-	@flow/hash_inputs.sh $@ $(RTL_FILES) constraints/sbt.sdc tools/synth.tcl $(KIT_MANIFEST) \
-	    -- CHANNELS=$(CHANNELS) '$(SYNTH_DONT_USE)' '$(SYNTH_VERSION)'
+	@flow/hash_inputs.sh $@ $(RTL_FILES) constraints/sbt.sdc $(SBT_SYNTH_SDC) tools/synth.tcl $(KIT_MANIFEST) \
+	    -- CHANNELS=$(CHANNELS) '$(SYNTH_DONT_USE)' '$(SYNTH_VERSION)' $(SYNTH_GATING)
+
+# A level with inferred clock gates hashes its gating settings too.
+SYNTH_GATING = $(if $(SBT_CLOCK_GATE_CELL),'$(SBT_CLOCK_GATE_CELL)' '$(SBT_CLOCK_GATE_BITS)' '$(SBT_CLOCK_GATE_EXCEPT)')
 
 # Trial synthesis at each channel count
 synth-trial: $(foreach count,$(TRIAL_CHANNELS),$(BUILD)/synth-trial/channels$(count)/outline.txt)

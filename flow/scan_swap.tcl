@@ -70,6 +70,33 @@ foreach inst $flops {
 }
 puts "scan_swap: $swapped flops swapped for scan flops"
 
+# Test enables of the inferred clock gates
+# Synthesis ties the test enable of each gate that it infers low. At a level with such
+# gates it goes on scan_en, as on the RTL's own gates, so that every flop behind a gate
+# is clocked while the chains shift.
+if {[info exists ::env(SBT_INFERRED_GATES)] && $::env(SBT_INFERRED_GATES) eq "1"} {
+    set gates 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        incr gates
+        set test [$inst findITerm SCE]
+        if {[$test getNet] ne $enable} {
+            if {[$test getNet] ne "NULL"} {
+                $test disconnect
+            }
+            $test connect $enable
+            incr moved
+        }
+    }
+    puts "scan_swap: $moved of $gates clock gates had their test enable moved to scan_en"
+    if {$moved == 0} {
+        utl::error FLW 925 "scan_swap: the level has inferred clock gates, but no gate's test enable was moved"
+    }
+}
+
 # Check that no plain flop is left
 foreach inst [$block getInsts] {
     if {[dict exists $twins [[$inst getMaster] getName]]} {
