@@ -625,6 +625,49 @@ views-check-bad:
 	    { tail -5 $(VIEWS_BAD)/sdc.log; echo "views-check-bad: FAIL, the SDC check failed for another reason"; exit 1; }
 	@echo "views-check-bad: pass, each check refused its broken view"
 
+# Abstract against the level whose chip slot it shares
+# A level that can take another level's place in the chip names it in SBT_SAME_ABSTRACT_AS.
+# That level's abstract is read from its own build folder and never built from here, so
+# run make gds views at both levels first.
+.PHONY: views-same views-same-bad
+SAME_LEVEL = $(SBT_SAME_ABSTRACT_AS)
+SAME_ABSTRACT = build/$(SAME_LEVEL)/views/sbt_top.lef
+VIEWS_SAME = $(BUILD)/checks/views-same
+
+# $(1) abstract, $(2) log
+compare_abstract = python3 scripts/compare_abstract.py --reference $(SAME_ABSTRACT) --abstract $(1) \
+    --names $(SAME_LEVEL) $(LEVEL) > $(2) 2>&1
+
+same_abstract_built = test -n "$(SAME_LEVEL)" || { echo "$@: FAIL, $(LEVEL) names no level in SBT_SAME_ABSTRACT_AS"; exit 1; }; \
+    test -f $(SAME_ABSTRACT) || \
+    { echo "$@: FAIL, no $(SAME_ABSTRACT), run make gds views LEVEL=$(SAME_LEVEL)"; exit 1; }
+
+views-same:
+	@$(same_abstract_built)
+	@$(views_built)
+	@mkdir -p $(VIEWS_SAME)
+	@echo "views-same: $(VIEWS)/sbt_top.lef against $(SAME_ABSTRACT), log in $(VIEWS_SAME)/compare.log"
+	@$(call compare_abstract,$(VIEWS)/sbt_top.lef,$(VIEWS_SAME)/compare.log); status=$$?; \
+	cat $(VIEWS_SAME)/compare.log; \
+	if [ $$status -ne 0 ] || ! $(call closing_pass,$(VIEWS_SAME)/compare.log); then \
+	    echo "views-same: FAIL, the abstract of $(LEVEL) differs from that of $(SAME_LEVEL)"; exit 1; fi
+	@echo "views-same: pass, $(LEVEL) has the size, pins and pin shapes of $(SAME_LEVEL)"
+
+views-same-bad:
+	@$(same_abstract_built)
+	@$(views_built)
+	@mkdir -p $(VIEWS_SAME)/bad
+	@$(call apply_case,tests/cases/abstract_pin_moved.sed,$(VIEWS)/sbt_top.lef,$(VIEWS_SAME)/bad/sbt_top.lef,$@)
+	@echo "$@: the comparison must refuse tests/cases/abstract_pin_moved.sed"
+	@if $(call compare_abstract,$(VIEWS_SAME)/bad/sbt_top.lef,$(VIEWS_SAME)/bad/compare.log) || \
+	    $(call closing_pass,$(VIEWS_SAME)/bad/compare.log); then \
+	    cat $(VIEWS_SAME)/bad/compare.log; echo "$@: FAIL, the comparison passed a moved pin"; exit 1; fi
+	@grep "FAIL\|passed, .* failed$$" $(VIEWS_SAME)/bad/compare.log
+	@grep -q "^compare_abstract: FAIL pin smp_valid: Metal3 RECT 0.005 " $(VIEWS_SAME)/bad/compare.log && \
+	    tail -1 $(VIEWS_SAME)/bad/compare.log | grep -qx "6 passed, 1 failed" || \
+	    { echo "$@: FAIL, the comparison failed for another reason"; exit 1; }
+	@echo "$@: pass, the comparison refused smp_valid moved by 0.005 um"
+
 # Port slack, slew and load of the routed block
 # Each corner is timed in a session of its own, on sign-off's extraction where sign-off
 # has run and on the flow's otherwise. The report reads the routed block as it is and

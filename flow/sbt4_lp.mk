@@ -90,6 +90,9 @@ export SBT_CLOCK_TRUNK_SPACING = 1400
 export CTS_BUF_DISTANCE = 900
 export SBT_CLOCK_LAYERS = Metal4-Metal5
 
+# Chip slot abstract
+SBT_SAME_ABSTRACT_AS = sbt4_compact
+
 # Sign-off
 SBT_DESIGN_FILE = designs/sbt4_lp.json
 SBT_SIGNOFF_CONFIG = signoff/sbt4_lp.toml
