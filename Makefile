@@ -69,15 +69,18 @@ all: synth-trial place groute check-floorplan
 # takes sbt4 on from its placement to the routed start. That start must equal the
 # release, which was built with 8 threads, and the thread count changes the layout, so
 # sbt4 and its ECO run with 8 threads, and sbt and then sbt4_compact with the other 7.
+# sbt4_lp follows the ECO on the 8 threads, where that leg has the time.
 CI_TARGETS = kit synth floorplan place groute check-floorplan equivalence early supply-check
 CI_TARGETS_sbt = withdrawn-test history-figure-bad em-check-bad
 CI_TARGETS_sbt4 = check-floorplan-bad history-latency history-latency-bad xprop-reset xprop-reset-bad
 CI_TARGETS_sbt4_eco1 = kit synth eco-start eco-start-bad place equivalence early supply-check xprop-reset
 CI_TARGETS_sbt4_compact = check-floorplan-bad
+CI_TARGETS_sbt4_lp = check-floorplan-bad
 CI_QUICK_sbt = lock,design,bench,mutants
 CI_QUICK_sbt4 = lock,design,bench,coverage
 CI_QUICK_sbt4_eco1 = lock,design,bench
 CI_QUICK_sbt4_compact = lock,design,bench
+CI_QUICK_sbt4_lp = lock,design,bench
 CI_THREADS_sbt = 7
 CI_THREADS_sbt4 = 8
 
@@ -87,7 +90,7 @@ ci:
 	ci_level() { echo "ci: $$1, log in build/ci_$$1.log"; \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$1 THREADS=$$2 QUICK_JOBS=6 > build/ci_$$1.log 2>&1; }; \
 	{ ci_level sbt $(CI_THREADS_sbt); ci_level sbt4_compact $(CI_THREADS_sbt); } & \
-	{ ci_level sbt4 $(CI_THREADS_sbt4); ci_level sbt4_eco1 $(CI_THREADS_sbt4); } & \
+	{ ci_level sbt4 $(CI_THREADS_sbt4); ci_level sbt4_eco1 $(CI_THREADS_sbt4); ci_level sbt4_lp $(CI_THREADS_sbt4); } & \
 	wait; echo "ci: every level in $$(( $$(date +%s) - start )) s"
 	@failed=0; for level in $(LEVELS); do \
 	    cat build/ci_$$level.log; \
@@ -809,6 +812,16 @@ withdrawn-test: $(KIT_MANIFEST)
 	@echo "withdrawn-test: pass, the build with RM_IHPSG13_1P_2048x64_c2_bm_bist failed:"
 	@grep "RM_IHPSG13_1P_2048x64_c2_bm_bist" $(BUILD)/withdrawn/synth.log
 
+# Inferred clock gates by unit
+# Gates, the flops behind them and the enable registers left ungated, from the
+# synthesized netlist and, once routed, from the final one.
+.PHONY: gating-report
+
+gating-report: $(SYNTH_NETLIST)
+	@python3 scripts/gating_report.py $(SYNTH_NETLIST) --except $(SBT_CLOCK_GATE_EXCEPT)
+	@if [ -f $(RESULTS)/6_final.v ]; then \
+	    python3 scripts/gating_report.py $(RESULTS)/6_final.v --except $(SBT_CLOCK_GATE_EXCEPT); fi
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links, so it works in the real build folder.
 equivalence: $(BUILD)/equivalence/pass
@@ -884,7 +897,8 @@ supply-check:
 # Every check runs even after a failure, so that one run lists every miss. Only a
 # SIGNOFF PASS verdict passes; OPEN, with items still pending, fails here.
 SIGNOFF_CHECKS = supply-check history-latency scan-shift xprop-reset clock-tree em-check check-floorplan port-report port-report-bad \
-    macro-hold macro-hold-bad withdrawn-test views-check equivalence-routed $(if $(SBT_ECO_START),eco-start-bad)
+    macro-hold macro-hold-bad withdrawn-test views-check equivalence-routed $(if $(SBT_ECO_START),eco-start-bad) \
+    $(if $(SBT_SAME_ABSTRACT_AS),views-same views-same-bad)
 SIGNOFF_ARGS = -j 12
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
@@ -893,6 +907,7 @@ signoff signoff-record:
 	@$(MAKE) --no-print-directory clean
 	@$(if $(SBT_ECO_START),$(MAKE) --no-print-directory LEVEL=$(SBT_ECO_START) SBT_ECO_START= clean)
 	@$(MAKE) --no-print-directory gds views
+	@$(if $(SBT_SAME_ABSTRACT_AS),$(MAKE) --no-print-directory LEVEL=$(SBT_SAME_ABSTRACT_AS) gds views)
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	echo "$@: sign-off of $(LEVEL), log in $(BUILD)/signoff/run.log"; \
