@@ -765,9 +765,10 @@ check-floorplan: $(PLACED).def $(FLOORPLAN_DIR)/outline.txt
 	@$(call check_floorplan,$(PIN_ORDER)) > $(FLOORPLAN_DIR)/check.log 2>&1; \
 	    status=$$?; grep "^check" $(FLOORPLAN_DIR)/check.log; exit $$status
 
-# The pin channels' soft blockages stand only where the level asks for them.
+# The pin channels' soft blockages stand only where the level asks for them, and
+# inferred clock gates only where synthesis infers them.
 FLOORPLAN_BAD_CASES = far_port_buffer mux_register_off_centre gap_without_mouth north_pin_off_pitch \
-    $(if $(SBT_PIN_CHANNEL_KEEPOUT),pin_channel_open)
+    $(if $(SBT_PIN_CHANNEL_KEEPOUT),pin_channel_open) $(if $(filter 1,$(SBT_INFERRED_GATES)),gate_test_enable_tied)
 
 check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	@echo "check-floorplan-bad: the check must refuse tests/cases/swapped_edges.pins"
@@ -776,6 +777,8 @@ check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	@grep "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log | head -3
 	@grep -q "check: FAIL pins" $(FLOORPLAN_DIR)/check_bad.log || \
 	    { echo "check-floorplan-bad: FAIL, the check failed for another reason"; exit 1; }
+	@case " $(FLOORPLAN_BAD_CASES) " in *" gate_test_enable_tied "*) ;; *) echo "check-floorplan-bad:" \
+	    "tests/cases/gate_test_enable_tied.tcl skipped, $(LEVEL) has no inferred clock gates";; esac
 	@set -e; for case in $(FLOORPLAN_BAD_CASES); do \
 	    case $$case in \
 	        far_port_buffer) refusal="check: FAIL port_buffers: smp_valid meets its buffer";; \
@@ -783,6 +786,7 @@ check-floorplan-bad: $(RESULTS)/3_place.def $(FLOORPLAN_DIR)/outline.txt
 	        gap_without_mouth) refusal="check: FAIL keepouts: no hard blockage with the";; \
 	        north_pin_off_pitch) refusal="check: FAIL pins: 1 north pins off the";; \
 	        pin_channel_open) refusal="check: FAIL keepouts: no soft blockage over the north pin channel";; \
+	        gate_test_enable_tied) refusal="check: FAIL clock_gates: 1 of [0-9]* clock gates with the test enable off scan_en";; \
 	    esac; \
 	    echo "check-floorplan-bad: the check must refuse tests/cases/$$case.tcl"; \
 	    env SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" SBT_DEF=$(RESULTS)/3_place.def \

@@ -744,6 +744,58 @@ if {$enabled != [dict size $scan_flops]} {
     pass scan_en "scan_en reaches every scan flop through a buffer tree, the port drives $port_fanout loads"
 }
 
+# Clock gates and their test enables
+# The RTL's own gates are the cells named u_gate.u_cell, and every other gate cell was
+# inferred by synthesis. Each gate must take scan_en on SCE, or the flops behind it stop
+# while the chains shift.
+set tested [dict create]
+foreach load [reach [[$block findBTerm scan_en] getNet]] {
+    lassign $load inst pin inverted
+    if {$pin eq "SCE" && !($inverted % 2)} {
+        dict set tested $inst 1
+    }
+}
+set rtl_gates 0
+set inferred_gates 0
+set gated_flops 0
+set untested {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    if {![dict exists $tested $inst]} {
+        set net [[$inst findITerm SCE] getNet]
+        lappend untested "[$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+    if {[string match {*u_gate.u_cell} [$inst getName]]} {
+        incr rtl_gates
+        continue
+    }
+    incr inferred_gates
+    foreach load [reach [[$inst findITerm GCLK] getNet]] {
+        lassign $load flop pin
+        if {$pin eq "CLK" && [dict exists $scan_flops $flop]} {
+            incr gated_flops
+        }
+    }
+}
+set gates [expr {$rtl_gates + $inferred_gates}]
+if {$inferred_gates} {
+    puts "check: $inferred_gates inferred clock gates in front of $gated_flops of [dict size $scan_flops] flops"
+} else {
+    puts "check: no inferred clock gates"
+}
+set inferring [expr {[dict exists $settings SBT_INFERRED_GATES] && [setting SBT_INFERRED_GATES] eq "1"}]
+if {[llength $untested]} {
+    fail clock_gates "[llength $untested] of $gates clock gates with the test enable off scan_en, first [lindex $untested 0]"
+} elseif {$inferring && !$inferred_gates} {
+    fail clock_gates "the level infers clock gates, but none is in the layout"
+} elseif {$inferred_gates} {
+    pass clock_gates "$inferred_gates inferred and $rtl_gates RTL clock gates, every test enable on scan_en"
+} else {
+    pass clock_gates "$rtl_gates RTL clock gates, none inferred, every test enable on scan_en"
+}
+
 # Port buffers beside their pins
 # Every signal port but the clocks meets one buffer of its own. The core lies 10.08 um
 # inside the die on the west and east edges and 11.34 um on the north edge, so a buffer
