@@ -160,30 +160,59 @@ scan-shift-bad: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v
 XPROP_DIR = $(CHECK_DIR)/xprop-reset
 XPROP_BENCH = tb/cells/sg13g2_slgcp_1.sv
 
-# $(1) folder, $(2) RTL sources, $(3) target name
+# The RTL holds none of the clock gates that synthesis infers, and an unknown load enable
+# only holds its register there, where the gate turns it into an unknown clock. A level
+# with inferred gates therefore runs the bench on its synthesized netlist too, with the
+# kit's cell models.
+XPROP_NETLIST = $(if $(filter 1,$(SBT_INFERRED_GATES)),$(SYNTH_NETLIST))
+XPROP_CELLS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+xprop_netlist = -nospecify +define+SBT_NETLIST $(XPROP_CELLS) $(1)
+
+# $(1) folder, $(2) sources with their cell models, $(3) target name, $(4) what is run
 define xprop_reset
-mkdir -p $(1) && echo "$(3): four-state run of sbt_xprop_tb, CHANNELS=$(CHANNELS), log in $(1)/poppy.log" && \
+mkdir -p $(1) && echo "$(3): four-state run of sbt_xprop_tb, $(4), log in $(1)/poppy.log" && \
 { $(CHECK_TIMEOUT) $(CHECK_POPPY) -G CHANNELS=$(CHANNELS) --top sbt_xprop_tb --cache $(1)/poppy \
-    $(CHECK_SRAM_MODELS) $(XPROP_BENCH) $(2) tb/sbt_xprop_tb.sv > $(1)/poppy.log 2>&1; echo $$? > $(1)/poppy.status; } && \
+    $(CHECK_SRAM_MODELS) $(2) tb/sbt_xprop_tb.sv > $(1)/poppy.log 2>&1; echo $$? > $(1)/poppy.status; } && \
 grep -h '^xprop-reset\|passed, .* failed$$' $(1)/poppy.log | head -16
 endef
 
-xprop-reset:
-	@$(call xprop_reset,$(XPROP_DIR),$(RTL_FILES),$@)
-	@if [ "$$(cat $(XPROP_DIR)/poppy.status)" != 0 ] || ! $(call closing_pass,$(XPROP_DIR)/poppy.log); then \
-	    echo "xprop-reset: FAIL"; exit 1; fi
-	@echo "xprop-reset: pass"
+# A run passes with status 0 and one closing line with none failed
+xprop_passed = [ "$$(cat $(1)/poppy.status)" = 0 ] && $(call closing_pass,$(1)/poppy.log)
 
-xprop-reset-bad:
+xprop-reset: $(XPROP_NETLIST)
+	@$(call xprop_reset,$(XPROP_DIR),$(XPROP_BENCH) $(RTL_FILES),$@,CHANNELS=$(CHANNELS))
+	@$(call xprop_passed,$(XPROP_DIR)) || { echo "xprop-reset: FAIL"; exit 1; }
+ifneq ($(XPROP_NETLIST),)
+	@$(call xprop_reset,$(XPROP_DIR)/netlist,$(call xprop_netlist,$(XPROP_NETLIST)),$@,$(XPROP_NETLIST))
+	@$(call xprop_passed,$(XPROP_DIR)/netlist) || { echo "xprop-reset: FAIL on $(XPROP_NETLIST)"; exit 1; }
+	@echo "xprop-reset: pass on the RTL and $(XPROP_NETLIST)"
+else
+	@echo "xprop-reset: pass"
+endif
+
+# A level with patched sources breaks the copy of its own record queue.
+XPROP_RECORDS = $(filter %/sbt_records.sv,$(RTL_FILES))
+
+xprop-reset-bad: $(ECO_SOURCE_DONE) $(XPROP_NETLIST)
 	@mkdir -p $(XPROP_DIR)-bad
-	@$(call apply_case,tests/cases/records_no_reset.sed,rtl/sbt_records.sv,$(XPROP_DIR)-bad/sbt_records.sv,$@)
+	@$(call apply_case,tests/cases/records_no_reset.sed,$(XPROP_RECORDS),$(XPROP_DIR)-bad/sbt_records.sv,$@)
 	@echo "$@: the check must refuse a record queue without its reset"
-	@$(call xprop_reset,$(XPROP_DIR)-bad,$(subst rtl/sbt_records.sv,$(XPROP_DIR)-bad/sbt_records.sv,$(RTL_FILES)),$@)
-	@if [ "$$(cat $(XPROP_DIR)-bad/poppy.status)" = 0 ] || $(call closing_pass,$(XPROP_DIR)-bad/poppy.log); then \
-	    echo "$@: FAIL, the run passed"; exit 1; fi
+	@$(call xprop_reset,$(XPROP_DIR)-bad,$(XPROP_BENCH) $(patsubst $(XPROP_RECORDS),$(XPROP_DIR)-bad/sbt_records.sv,$(RTL_FILES)),$@,CHANNELS=$(CHANNELS))
+	@if $(call xprop_passed,$(XPROP_DIR)-bad); then echo "$@: FAIL, the run passed"; exit 1; fi
 	@grep -q "^xprop-reset: FAIL rec_valid is" $(XPROP_DIR)-bad/poppy.log || \
 	    { echo "$@: FAIL, the run failed without an unknown rec_valid"; exit 1; }
+ifneq ($(XPROP_NETLIST),)
+	@echo "$@: the check must refuse a netlist whose record queue head sits behind a gate that never opens"
+	@mkdir -p $(XPROP_DIR)-bad/netlist
+	@tclsh tests/cases/records_gate_shut.tcl $(XPROP_NETLIST) $(XPROP_DIR)-bad/netlist/sbt_top.v
+	@$(call xprop_reset,$(XPROP_DIR)-bad/netlist,$(call xprop_netlist,$(XPROP_DIR)-bad/netlist/sbt_top.v),$@,$(XPROP_DIR)-bad/netlist/sbt_top.v)
+	@if $(call xprop_passed,$(XPROP_DIR)-bad/netlist); then echo "$@: FAIL, the netlist run passed"; exit 1; fi
+	@grep -q "^xprop-reset: FAIL rec_data with rec_valid high is" $(XPROP_DIR)-bad/netlist/poppy.log || \
+	    { echo "$@: FAIL, the netlist run failed without an unknown rec_data"; exit 1; }
+	@echo "$@: pass, the runs found the unknown rec_valid and the unknown rec_data"
+else
 	@echo "$@: pass, the run found the unknown rec_valid"
+endif
 
 # Clock tree of clk at three corners
 CLOCK_STAGE = $(if $(wildcard $(RESULTS)/6_final.odb),6_final,4_cts)
