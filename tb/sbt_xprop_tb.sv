@@ -35,14 +35,9 @@ module sbt_xprop_tb;
   logic [7:0] scan_in = 0;
   logic [7:0] scan_out;
 
-  // A synthesized netlist has its channel count built in
-`ifdef SBT_NETLIST
-  sbt_top dut (.*);
-`else
   sbt_top #(
       .CHANNELS(CHANNELS)
   ) dut (.*);
-`endif
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
