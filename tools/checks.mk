@@ -166,13 +166,22 @@ XPROP_BENCH = tb/cells/sg13g2_slgcp_1.sv
 # kit's cell models.
 XPROP_NETLIST = $(if $(filter 1,$(SBT_INFERRED_GATES)),$(SYNTH_NETLIST))
 XPROP_CELLS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-xprop_netlist = -nospecify +define+SBT_NETLIST $(XPROP_CELLS) $(1)
+xprop_netlist = -nospecify $(XPROP_CELLS) $(1)
 
-# $(1) folder, $(2) sources with their cell models, $(3) target name, $(4) what is run
+# The netlist has its channel count built in, so its run takes a copy of the bench
+# without the parameter override, made in the build folder.
+define xprop_netlist_bench
+mkdir -p $(dir $(1)) && perl -0pe 's/sbt_top\s*#\(\s*\.CHANNELS\(CHANNELS\)\s*\)\s*dut/sbt_top dut/' \
+    tb/sbt_xprop_tb.sv > $(1) && if cmp -s tb/sbt_xprop_tb.sv $(1); then \
+    echo "xprop-reset: FAIL the bench's copy for a netlist keeps its parameter override"; exit 1; fi
+endef
+
+# $(1) folder, $(2) sources with their cell models, $(3) target name, $(4) what is run,
+# $(5) the bench, tb/sbt_xprop_tb.sv unless given
 define xprop_reset
 mkdir -p $(1) && echo "$(3): four-state run of sbt_xprop_tb, $(4), log in $(1)/poppy.log" && \
 { $(CHECK_TIMEOUT) $(CHECK_POPPY) -G CHANNELS=$(CHANNELS) --top sbt_xprop_tb --cache $(1)/poppy \
-    $(CHECK_SRAM_MODELS) $(2) tb/sbt_xprop_tb.sv > $(1)/poppy.log 2>&1; echo $$? > $(1)/poppy.status; } && \
+    $(CHECK_SRAM_MODELS) $(2) $(or $(5),tb/sbt_xprop_tb.sv) > $(1)/poppy.log 2>&1; echo $$? > $(1)/poppy.status; } && \
 grep -h '^xprop-reset\|passed, .* failed$$' $(1)/poppy.log | head -16
 endef
 
@@ -183,7 +192,8 @@ xprop-reset: $(XPROP_NETLIST)
 	@$(call xprop_reset,$(XPROP_DIR),$(XPROP_BENCH) $(RTL_FILES),$@,CHANNELS=$(CHANNELS))
 	@$(call xprop_passed,$(XPROP_DIR)) || { echo "xprop-reset: FAIL"; exit 1; }
 ifneq ($(XPROP_NETLIST),)
-	@$(call xprop_reset,$(XPROP_DIR)/netlist,$(call xprop_netlist,$(XPROP_NETLIST)),$@,$(XPROP_NETLIST))
+	@$(call xprop_netlist_bench,$(XPROP_DIR)/netlist/sbt_xprop_tb.sv)
+	@$(call xprop_reset,$(XPROP_DIR)/netlist,$(call xprop_netlist,$(XPROP_NETLIST)),$@,$(XPROP_NETLIST),$(XPROP_DIR)/netlist/sbt_xprop_tb.sv)
 	@$(call xprop_passed,$(XPROP_DIR)/netlist) || { echo "xprop-reset: FAIL on $(XPROP_NETLIST)"; exit 1; }
 	@echo "xprop-reset: pass on the RTL and $(XPROP_NETLIST)"
 else
@@ -205,7 +215,8 @@ ifneq ($(XPROP_NETLIST),)
 	@echo "$@: the check must refuse a netlist whose record queue head sits behind a gate that never opens"
 	@mkdir -p $(XPROP_DIR)-bad/netlist
 	@tclsh tests/cases/records_gate_shut.tcl $(XPROP_NETLIST) $(XPROP_DIR)-bad/netlist/sbt_top.v
-	@$(call xprop_reset,$(XPROP_DIR)-bad/netlist,$(call xprop_netlist,$(XPROP_DIR)-bad/netlist/sbt_top.v),$@,$(XPROP_DIR)-bad/netlist/sbt_top.v)
+	@$(call xprop_netlist_bench,$(XPROP_DIR)-bad/netlist/sbt_xprop_tb.sv)
+	@$(call xprop_reset,$(XPROP_DIR)-bad/netlist,$(call xprop_netlist,$(XPROP_DIR)-bad/netlist/sbt_top.v),$@,$(XPROP_DIR)-bad/netlist/sbt_top.v,$(XPROP_DIR)-bad/netlist/sbt_xprop_tb.sv)
 	@if $(call xprop_passed,$(XPROP_DIR)-bad/netlist); then echo "$@: FAIL, the netlist run passed"; exit 1; fi
 	@grep -q "^xprop-reset: FAIL rec_data with rec_valid high is" $(XPROP_DIR)-bad/netlist/poppy.log || \
 	    { echo "$@: FAIL, the netlist run failed without an unknown rec_data"; exit 1; }
