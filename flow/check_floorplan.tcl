@@ -86,7 +86,32 @@ set want 52.0
 if {[dict exists $settings SBT_START_UTILIZATION]} {
     set want [expr {100.0 * [setting SBT_START_UTILIZATION]}]
 }
-if {abs($start - $want) > 1.0} {
+if {[dict exists $settings SBT_OUTLINE_FROM]} {
+    # A level that keeps another level's outline has its die and core, and no more
+    # cells than the utilization that outline was derived at.
+    set from [setting SBT_OUTLINE_FROM]
+    set path [file join [file dirname [lindex $::env(SBT_CONFIG) end]] $from.mk]
+    set file [open $path]
+    set other [dict create]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set other $name $value
+        }
+    }
+    close $file
+    foreach name {DIE_AREA CORE_AREA} {
+        if {![dict exists $other $name] || [dict get $other $name] ne [setting $name]} {
+            fail outline_from "$name differs from that of $from"
+        } else {
+            pass outline_from "$name [setting $name] as at $from"
+        }
+    }
+    if {$start > $want + 1.0} {
+        fail utilization [format "starting utilization %.1f%%, above the %g%% of %s's outline" $start $want $from]
+    } else {
+        pass utilization [format "starting utilization %.1f%% in %s's outline, derived at %g%%" $start $from $want]
+    }
+} elseif {abs($start - $want) > 1.0} {
     fail utilization [format "starting utilization %.1f%%, not %g%%" $start $want]
 } else {
     pass utilization [format "starting utilization %.1f%% (synthesized cells with scan flops and macros)" $start]

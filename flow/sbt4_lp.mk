@@ -16,6 +16,7 @@ SBT_PATCHED_SOURCE = 1
 # standard cells with scan flops and 1,200,819 um2 of macros give a core of
 # 2,324.64 x 1,549.80 um and a die of 3,687,151 um2 for the chip's slot of 3.70 mm2.
 export SBT_START_UTILIZATION = 0.65
+export SBT_OUTLINE_FROM = sbt4_compact
 export DIE_AREA = 0 0 2344.80 1572.48
 export CORE_AREA = 10.08 11.34 2334.72 1561.14
 
