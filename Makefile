@@ -826,6 +826,20 @@ gating-report: $(SYNTH_NETLIST)
 	@if [ -f $(RESULTS)/6_final.v ]; then \
 	    python3 scripts/gating_report.py $(RESULTS)/6_final.v --except $(SBT_CLOCK_GATE_EXCEPT); fi
 
+# Clock gating checks on sign-off's extraction of the routed block
+.PHONY: gating-slack
+GATING_SLACK = $(BUILD)/checks/gating-slack
+gating_slack = env SBT_CORNER=$(1) SBT_MODE=$(2) SBT_LIBERTY="$(PORT_LIBERTY_$(1))" SBT_LEFS="$(TECH_LEFS) $(MACRO_LEF)" \
+    SBT_DEF=$(RESULTS)/6_final.def SBT_SPEF=$(PORT_SPEF_$(1)) SBT_SDC=constraints/sbt.sdc \
+    $(OPENROAD) scripts/gating_slack.tcl > $(GATING_SLACK)/$(1)_$(2).log 2>&1
+
+gating-slack:
+	@$(routed_block)
+	@mkdir -p $(GATING_SLACK)
+	@$(foreach corner,$(PORT_CORNERS),$(foreach mode,func shift, \
+	    $(call gating_slack,$(corner),$(mode)) || { tail -3 $(GATING_SLACK)/$(corner)_$(mode).log; exit 1; }; \
+	    grep "^gating-slack:" $(GATING_SLACK)/$(corner)_$(mode).log;))
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links, so it works in the real build folder.
 equivalence: $(BUILD)/equivalence/pass
