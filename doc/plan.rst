@@ -512,3 +512,82 @@ removing cells that no limit needs: the floorplan's repair on wire load models
 is left out, repair after the tree and on the global route changes only the
 cells of failing paths, and the macros' tied pins share a tie cell, eight pins
 a cell.
+
+Low-power compact derivative
+----------------------------
+
+``sbt4_lp`` is ``sbt4_compact`` with the load enables of its registers turned
+into clock gates by synthesis. The sources, function, ports, pin positions,
+die, grid, supply pins, clock trunk and floorplan windows are those of
+``sbt4_compact``, so the chip can place either block in the same slot. Sign-off
+measures its power on ``sbt4_compact``'s workload, window and corner, and the
+locked limit is 59.4 mW, three quarters of ``sbt4_compact``'s 79.15 mW.
+
+Gating
+~~~~~~
+
+Synthesis puts each group of registers that share a load enable behind an
+sg13g2_slgcp_1, the cell of the RTL's own gates, and the hold multiplexer of
+each register in the group goes. The group sizes follow from the cell and its
+clock tree:
+
+==============================  =========================  ===================
+Per gate or register            Figure                     Source
+==============================  =========================  ===================
+Gate area                       30.84 um2                  typical Liberty
+Hold multiplexer area           18.14 um2 (sg13g2_mux2_1)  typical Liberty
+Gate clock pin capacitance      5.0 fF                     typical Liberty
+Register clock pin capacitance  2.9 fF                     typical Liberty
+Gate power, mostly shut         1.8 uW internal            ``sbt4_compact``'s
+                                                           power report
+Register clock pin power        4.9 uW internal            the same report,
+                                                           median flop
+==============================  =========================  ===================
+
+A gate in front of one register costs more area than the multiplexer it
+saves and loads the tree more than the register's own clock pin, so the
+smallest group is two bits. The largest is eight, the fanout limit of the
+library's cells, which also sets the tree's leaf clusters. The tree builder
+then grows one leaf buffer behind each gate, so a gated branch is one gate
+deeper than a free one. A larger group needs a second level behind its gate,
+which deepens that branch again and takes the same time from the gate's enable
+path.
+
+These registers keep their enables:
+
+- the synchronizer and reset synchronizer stages, whose clocks must run while
+  a crossing settles
+- the bank read registers, which are behind the bank gates already and aligned
+  to ``A_CLK``
+- the registers that drive the enables of the RTL's own gates
+  (``chan_active``, ``chan_done``, ``sample_last``, ``enable_request``,
+  ``mixer_enable`` and ``read_sampled``), which would otherwise be clocked
+  through a gate of their own
+
+Synthesis takes no register whose clear it cannot time, and every clear in
+the block is its domain's synchronized reset, which passes the reset pin
+straight through when ``scan_mode`` is set. For synthesis alone, a small
+constraints file times the reset and test pins to their clocks, so that the
+enables in the core can be gated. Layout and sign-off read the block's
+constraints unchanged. Synthesis chooses gates by the enables and their timing
+and is given no activity.
+
+Every inferred gate has its test enable on ``scan_en``, moved there at the
+scan swap, so every flop shifts in ``shift`` mode and in capture the gates
+follow their enables. The floorplan and scan check counts the inferred gates
+and refuses one whose test enable is elsewhere.
+
+Timing and clock
+~~~~~~~~~~~~~~~~
+
+A gate samples its enable before the rising edge at its own clock pin, one
+gate delay earlier than its registers' clock. With at most eight registers a
+gate and one buffer behind it, the tree builder balances the gated branches
+with the free ones from the root at the core's centre.
+Insertion must stay under 2.7 ns and skew under 0.6 ns over every register and
+macro clock pin at the slow corner. The bank read registers take no inferred
+gate and keep their window of 0 to 0.3 ns after ``A_CLK``.
+
+The multiplexers go, so cell area falls and the die, which stays
+``sbt4_compact``'s, is less full. Routing congestion is judged at global route
+as at ``sbt4_compact``.
