@@ -991,17 +991,28 @@ repair-cells:
 
 # Power by group and unit, from sign-off's report of each instance
 # POWER_OUT can name the folder of another sign-off run, such as one with --only power.
+# A level that names SBT_POWER_COMPARE is set beside that level's run, by default the one
+# in its own build folder, and both runs' pin activity is read for the inferred clock
+# gates and the load-enable registers.
 .PHONY: power-breakdown power-breakdown-bad
 POWER_OUT = $(SIGNOFF_OUT)
 POWER_BAD = $(BUILD)/checks/power-breakdown-bad
+POWER_COMPARE_BUILD = build/$(SBT_POWER_COMPARE)
+POWER_COMPARE_OUT = $(POWER_COMPARE_BUILD)/signoff/$(SBT_POWER_COMPARE)
+power_compare = --activity --compare $(POWER_COMPARE_OUT) --compare-level $(SBT_POWER_COMPARE) \
+    --compare-netlist $(POWER_COMPARE_BUILD)/flow/results/ihp-sg13g2/$(SBT_POWER_COMPARE)/base/6_final.v \
+    --compare-config signoff/$(SBT_POWER_COMPARE).toml
 power_breakdown = python3 scripts/power_breakdown.py --level $(LEVEL) --out $(1) --netlist $(RESULTS)/6_final.v \
-    --liberty $(STD_TYP_LIB) $(MACRO_TYP_LIB) --config $(SBT_SIGNOFF_CONFIG)
+    --liberty $(STD_TYP_LIB) $(MACRO_TYP_LIB) --config $(SBT_SIGNOFF_CONFIG) $(if $(SBT_POWER_COMPARE),$(power_compare))
 
 power-breakdown:
 	@$(call power_breakdown,$(POWER_OUT))
 
 # Copies of the report with its first instance line cut short, with no instance
-# report, and with sign-off's total 0.01 mW higher must each be refused.
+# report, and with sign-off's total 0.01 mW higher must each be refused. With a level to
+# compare, so must copies whose activity file is cut to its first half or is missing.
+POWER_BAD_CASES = cut missing total $(if $(SBT_POWER_COMPARE),activity_cut activity_missing)
+
 power-breakdown-bad:
 	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/cut/power $(POWER_BAD)/missing $(POWER_BAD)/total/power
 	@cp $(POWER_OUT)/report.json $(POWER_BAD)/cut/report.json
@@ -1011,7 +1022,15 @@ power-breakdown-bad:
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	    report["checks"]["power"]["figures"]["power_mw"]["value"] += 0.01; json.dump(report, open(sys.argv[2], "w"))' \
 	    $(POWER_OUT)/report.json $(POWER_BAD)/total/report.json
-	@for case in cut missing total; do \
+	@for case in $(filter activity_%,$(POWER_BAD_CASES)); do \
+	    mkdir -p $(POWER_BAD)/$$case/power $(POWER_BAD)/$$case/activity && \
+	    cp $(POWER_OUT)/report.json $(POWER_BAD)/$$case/report.json && \
+	    cp $(POWER_OUT)/power/instances.tsv $(POWER_BAD)/$$case/power/instances.tsv || exit 1; \
+	done
+	@if [ -n "$(SBT_POWER_COMPARE)" ]; then \
+	    head -n $$(( $$(wc -l < $(POWER_OUT)/activity/activity.tcl) / 2 )) $(POWER_OUT)/activity/activity.tcl \
+	        > $(POWER_BAD)/activity_cut/activity/activity.tcl; fi
+	@for case in $(POWER_BAD_CASES); do \
 	    echo "$@: the breakdown must refuse the $$case report"; \
 	    if $(call power_breakdown,$(POWER_BAD)/$$case) > $(POWER_BAD)/$$case.log 2>&1; then \
 	        tail -3 $(POWER_BAD)/$$case.log; echo "$@: FAIL, the breakdown passed the $$case report"; exit 1; fi; \
@@ -1021,4 +1040,8 @@ power-breakdown-bad:
 	    grep -q "FAIL cannot read .*instances.tsv" $(POWER_BAD)/missing.log && \
 	    grep -q "FAIL the instances and added macro power sum to .* and sign-off reports" $(POWER_BAD)/total.log || \
 	    { echo "$@: FAIL, a report was refused for another reason"; exit 1; }
+	@if [ -n "$(SBT_POWER_COMPARE)" ]; then \
+	    grep -q "FAIL .*activity.tcl ends after line .* so it is cut short" $(POWER_BAD)/activity_cut.log && \
+	    grep -q "FAIL cannot read .*activity.tcl" $(POWER_BAD)/activity_missing.log || \
+	    { echo "$@: FAIL, an activity file was refused for another reason"; exit 1; }; fi
 	@echo "$@: pass, the breakdown refused each broken report"

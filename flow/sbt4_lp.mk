@@ -98,3 +98,4 @@ SBT_SAME_ABSTRACT_AS = sbt4_compact
 SBT_DESIGN_FILE = designs/sbt4_lp.json
 SBT_SIGNOFF_CONFIG = signoff/sbt4_lp.toml
 SBT_SUPPLY_FILE = signoff/sbt4_lp.supply.toml
+SBT_POWER_COMPARE = sbt4_compact

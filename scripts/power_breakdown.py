@@ -21,6 +21,7 @@ PREFIX_NAMES = {
     "clkbuf": "clock tree",
     "clock_trunk": "clock trunk",
     "clock_align": "read register clock alignment",
+    "clockgate": "tie cells left by the inferred clock gates",
     "rebuffer": "timing repair",
     "split": "timing repair",
     "fanout": "fanout repair",
@@ -39,6 +40,9 @@ SHARED_UNITS = "shared by several units"
 SHARED_SUBUNITS = "shared by its sub-units"
 OWN = "own registers and cells"
 PORTS = "ports"
+RTL_GATE = "u_gate.u_cell"
+ACTIVITY_FILE = "activity/activity.tcl"
+ACTIVITY_LINE = re.compile(r'set "::so::activity\(((?:[^"\\]|\\.)*)\)" \{(\S+) (\S+)\}')
 
 
 class Failure(Exception):
@@ -295,54 +299,46 @@ def percent(value, whole, digits=2):
     return f"{share:.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--out", required=True, help="sign-off's output folder")
-    parser.add_argument("--netlist", required=True, help="the level's routed netlist")
-    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells and macros")
-    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
-    args = parser.parse_args()
-    try:
-        return breakdown(args)
-    except Failure as error:
-        log(f"FAIL {error}")
-        return 1
+class Level:
+    """Reports, netlist and sums of one level's sign-off run."""
+
+    def __init__(self, name, out):
+        self.name = name
+        self.out = Path(out)
 
 
-def breakdown(args):
-    out = Path(args.out)
+def analyse(name, out, netlist, config, liberty):
+    level = Level(name, out)
 
     # Read sign-off's reports
-    report_path = out / "power" / "instances.tsv"
-    log(f"{args.level}: reading {report_path}")
+    report_path = level.out / "power" / "instances.tsv"
+    log(f"{name}: reading {report_path}")
     rows = read_report(report_path)
-    level, status, figures = read_figures(out / "report.json")
-    if level != args.level:
-        raise Failure(f"{out / 'report.json'} is sign-off's run of {level}, not of {args.level}")
+    reported, status, figures = read_figures(level.out / "report.json")
+    if reported != name:
+        raise Failure(f"{level.out / 'report.json'} is sign-off's run of {reported}, not of {name}")
     if status != "pass":
         log(f"note: sign-off's power check ended '{status}'")
-    macros, adders = read_config(args.config)
+    macros, adders = read_config(config)
     log(f"{len(rows)} instances in the report, sign-off's total {figures['power_mw']:.3f} mW")
 
     # Read the Liberty and the netlist
-    log(f"reading {' '.join(Path(path).name for path in args.liberty)}")
-    cells = read_liberty(args.liberty)
-    log(f"reading {args.netlist}")
-    ports, instances = read_netlist(args.netlist, cells)
+    cells = liberty()
+    log(f"reading {netlist}")
+    ports, instances = read_netlist(netlist, cells)
     log(f"{len(instances)} instances and {len(ports)} port bits in the netlist")
 
     # Match the report with the netlist
-    for name, (master, _) in instances.items():
-        if name not in rows:
-            raise Failure(f"instance {name} of the netlist is not in the report")
-        if rows[name][0] != master:
-            raise Failure(f"instance {name} is a {master} in the netlist and a {rows[name][0]} in the report")
-    physical = {name for name in rows if name not in instances}
-    for name in physical:
-        master = rows[name][0]
+    for instance, (master, _) in instances.items():
+        if instance not in rows:
+            raise Failure(f"instance {instance} of the netlist is not in the report")
+        if rows[instance][0] != master:
+            raise Failure(f"instance {instance} is a {master} in the netlist and a {rows[instance][0]} in the report")
+    physical = {instance for instance in rows if instance not in instances}
+    for instance in physical:
+        master = rows[instance][0]
         if master not in cells or cells[master]["outputs"]:
-            raise Failure(f"instance {name} ({master}) of the report is not in the netlist")
+            raise Failure(f"instance {instance} ({master}) of the report is not in the netlist")
     for macro in adders:
         if macro not in macros:
             raise Failure(f"the configuration adds power to {macro}, which it does not name as a macro")
@@ -350,15 +346,15 @@ def breakdown(args):
     # Index drivers and loads
     drivers = {}
     loads = defaultdict(list)
-    for name, (master, pins) in instances.items():
+    for instance, (master, pins) in instances.items():
         for pin, bits in pins.items():
             for net in filter(None, bits):
                 if pin in cells[master]["outputs"]:
                     if net in drivers:
                         raise Failure(f"net {net} has two drivers")
-                    drivers[net] = name
+                    drivers[net] = instance
                 else:
-                    loads[net].append(name)
+                    loads[net].append(instance)
     for port, kind in ports.items():
         if kind == "input":
             drivers[port] = None
@@ -367,13 +363,14 @@ def breakdown(args):
     # A clock pin that a tie cell holds, such as a macro's test clock, is no clock.
     clock_cells = {}
     flop_clocks = {}
-    for name, (master, pins) in instances.items():
+    gate_above = {}
+    for instance, (master, pins) in instances.items():
         cell = cells[master]
         if cell["gate"]:
             continue
         for clock_pin in sorted(cell["clocks"]):
             path = []
-            gate = None
+            gates = []
             net = pins.get(clock_pin, [None])[0]
             while drivers.get(net) is not None and len(path) < 256:
                 source = drivers[net]
@@ -382,55 +379,77 @@ def breakdown(args):
                 if not source_cell["inputs"]:
                     break
                 if source_cell["gate"]:
-                    gate = gate or source
+                    gates.append(source)
                     pin = next(iter(source_cell["clocks"]))
                 else:
                     pin = passes_input(source_cell)
                     if pin is None:
-                        raise Failure(f"the clock of {name} passes through {source} ({source_master}), "
+                        raise Failure(f"the clock of {instance} passes through {source} ({source_master}), "
                                       "which is no buffer, inverter or clock gate")
                 path.append(source)
                 net = source_pins[pin][0]
             if drivers.get(net) is not None:
                 continue
             if net not in ports:
-                raise Failure(f"the clock pin {clock_pin} of {name} leads to no clock port")
+                raise Failure(f"the clock pin {clock_pin} of {instance} leads to no clock port")
             for source in path:
                 clock_cells[source] = net
-            flop_clocks[name] = (net, gate)
+            for lower, upper in zip(gates, gates[1:] + [None]):
+                gate_above[lower] = upper or net
+            flop_clocks[instance] = (net, gates[0] if gates else None)
+
+    # Gates that synthesis inferred
+    # They carry no unit in their names, so each belongs to the unit of the flops behind it.
+    inferred = {instance for instance, (master, _) in instances.items()
+                if cells[master]["gate"] and not instance.endswith(RTL_GATE)}
+    gate_flops = defaultdict(list)
+    for instance, (_, gate) in flop_clocks.items():
+        master = instances[instance][0]
+        if gate and cells[master]["state"] and not cells[master]["memory"]:
+            gate_flops[gate].append(instance)
+    gate_units = {}
+    for gate in inferred:
+        if unit_of(gate) is None:
+            found = {unit_of(flop) or (prefix_of(flop), OWN) for flop in gate_flops[gate]}
+            if len(found) == 1:
+                gate_units[gate] = found.pop()
+            elif len({unit for unit, _ in found}) == 1:
+                gate_units[gate] = (found.pop()[0], SHARED_SUBUNITS)
+            elif found:
+                gate_units[gate] = (SYNTHESIZED, SHARED_UNITS)
 
     # Sort the instances into groups
     groups = {}
-    for name, (master, *_) in rows.items():
+    for instance, (master, *_) in rows.items():
         cell = cells.get(master)
-        prefix = prefix_of(name)
-        if name in physical:
-            groups[name] = "physical"
+        prefix = prefix_of(instance)
+        if instance in physical:
+            groups[instance] = "physical"
         elif master in macros or cell["memory"]:
-            groups[name] = "macro"
+            groups[instance] = "macro"
         elif cell["gate"]:
-            groups[name] = "gate"
-        elif name in clock_cells:
-            groups[name] = "clock"
+            groups[instance] = "gate"
+        elif instance in clock_cells:
+            groups[instance] = "clock"
         elif cell["state"]:
-            groups[name] = "flop"
-        elif not ANONYMOUS.fullmatch(name) and unit_of(name) is None and prefix in REPAIR:
-            groups[name] = "repair"
-        elif not ANONYMOUS.fullmatch(name) and unit_of(name) is None and prefix in PORT_BUFFERS:
-            groups[name] = "port"
+            groups[instance] = "flop"
+        elif not ANONYMOUS.fullmatch(instance) and unit_of(instance) is None and prefix in REPAIR:
+            groups[instance] = "repair"
+        elif not ANONYMOUS.fullmatch(instance) and unit_of(instance) is None and prefix in PORT_BUFFERS:
+            groups[instance] = "port"
         else:
-            groups[name] = "logic"
-    for name, (master, _) in instances.items():
-        if groups[name] in ("flop", "macro") and not cells[master]["clocks"]:
-            raise Failure(f"{name} ({master}) holds state but has no clock pin")
+            groups[instance] = "logic"
+    for instance, (master, _) in instances.items():
+        if groups[instance] in ("flop", "macro") and not cells[master]["clocks"]:
+            raise Failure(f"{instance} ({master}) holds state but has no clock pin")
 
     # Trace the synthesized logic forward to the units that it feeds
-    def transparent(name):
-        return groups[name] not in ("flop", "macro", "gate", "clock") and unit_of(name) is None
+    def transparent(instance):
+        return groups[instance] not in ("flop", "macro", "gate", "clock") and unit_of(instance) is None
 
-    def sink(name):
-        found = unit_of(name)
-        return found if found else (prefix_of(name), OWN)
+    def sink(instance):
+        found = unit_of(instance) or gate_units.get(instance)
+        return found if found else (prefix_of(instance), OWN)
 
     reached = {}
     for start in instances:
@@ -438,8 +457,8 @@ def breakdown(args):
             continue
         stack = [(start, False)]
         while stack:
-            name, finished = stack.pop()
-            master, pins = instances[name]
+            instance, finished = stack.pop()
+            master, pins = instances[instance]
             outputs = [net for pin, bits in pins.items() if pin in cells[master]["outputs"] for net in filter(None, bits)]
             if finished:
                 found = set()
@@ -448,24 +467,24 @@ def breakdown(args):
                         found.add((PORTS, OWN))
                     for load in loads[net]:
                         found |= reached[load] if transparent(load) else {sink(load)}
-                reached[name] = frozenset(found)
+                reached[instance] = frozenset(found)
                 continue
-            if name in reached:
+            if instance in reached:
                 continue
-            reached[name] = frozenset()
-            stack.append((name, True))
+            reached[instance] = frozenset()
+            stack.append((instance, True))
             stack += [(load, False) for net in outputs for load in loads[net] if transparent(load) and load not in reached]
 
-    def unit_row(name):
+    def unit_row(instance):
         """Unit and sub-unit of an instance in the unit table."""
-        if name in physical:
-            return prefix_of(name), OWN
-        found = unit_of(name)
+        if instance in physical:
+            return prefix_of(instance), OWN
+        found = unit_of(instance) or gate_units.get(instance)
         if found:
             return found
-        if not ANONYMOUS.fullmatch(name):
-            return prefix_of(name), OWN
-        labels = reached.get(name, frozenset())
+        if not ANONYMOUS.fullmatch(instance):
+            return prefix_of(instance), OWN
+        labels = reached.get(instance, frozenset())
         if len(labels) == 1:
             return next(iter(labels))
         if len({unit for unit, _ in labels}) == 1:
@@ -476,53 +495,135 @@ def breakdown(args):
     by_group = defaultdict(Sums)
     by_unit = defaultdict(lambda: defaultdict(Sums))
     flops_by_clock = defaultdict(list)
-    for name, (master, internal, switching, leakage) in rows.items():
-        group = groups[name]
+    for instance, (master, internal, switching, leakage) in rows.items():
+        group = groups[instance]
         key = group
         if group == "clock":
-            key = f"clock {clock_cells[name]}"
+            key = f"clock {clock_cells[instance]}"
         elif group == "flop":
             key = "flop quiet" if switching == 0.0 else "flop toggled"
-            flops_by_clock[flop_clocks.get(name, ("none", None))].append((internal, switching))
+            flops_by_clock[flop_clocks.get(instance, ("none", None))].append((internal, switching))
+        elif instance in inferred:
+            key = "gate inferred"
         by_group[key].add(internal, switching, leakage)
         column = {"gate": "clock", "repair": "logic", "port": "logic", "physical": "logic"}.get(group, group)
-        by_unit[unit_row(name)][column].add(internal, switching, leakage)
+        by_unit[unit_row(instance)][column].add(internal, switching, leakage)
         if master in adders:
             by_group["macro added"].add(added=adders[master], cells=0)
-            by_unit[unit_row(name)]["macro"].add(added=adders[master], cells=0)
-    grand = sum(sums.total() for sums in by_group.values())
+            by_unit[unit_row(instance)]["macro"].add(added=adders[master], cells=0)
+
+    level.rows = rows
+    level.figures = figures
+    level.adders = adders
+    level.cells = cells
+    level.instances = instances
+    level.ports = ports
+    level.groups = groups
+    level.flop_clocks = flop_clocks
+    level.flops_by_clock = flops_by_clock
+    level.inferred = inferred
+    level.gate_flops = gate_flops
+    level.gate_above = gate_above
+    level.gate_units = gate_units
+    level.by_group = by_group
+    level.by_unit = by_unit
+    level.grand = sum(sums.total() for sums in by_group.values())
+    level.roots = set(clock_cells.values())
+    level.repair = {prefix_of(instance) for instance, group in groups.items() if group == "repair"}
+    level.named = {unit_of(instance)[0] for instance in rows if unit_of(instance)}
+    return level
+
+
+def part(level, keys):
+    return Sums().merge(*(level.by_group[key] for key in keys if key in level.by_group))
+
+
+def group_rows(levels):
+    """Labels of the group table, with the sums of each level."""
+    roots = sorted(set().union(*(level.roots for level in levels)))
+    repair = sorted(set().union(*(level.repair for level in levels)))
+    added = ", ".join(f"{value:g} mW on each {macro}"
+                      for macro, value in sorted(set().union(*(level.adders.items() for level in levels))))
+    clock = ("gate", "gate inferred", *(f"clock {root}" for root in roots))
+    gates = [("  clock gates", ("gate",))]
+    if any(level.inferred for level in levels):
+        gates = [("  clock gates of the RTL", ("gate",)), ("  clock gates inferred by synthesis", ("gate inferred",))]
+    table = [
+        ("Flops", ("flop quiet", "flop toggled")),
+        ("  output never toggled", ("flop quiet",)),
+        ("  output toggled", ("flop toggled",)),
+        ("Clock tree", clock),
+        *((f"  buffers and inverters, {root}", (f"clock {root}",)) for root in roots),
+        *gates,
+        ("Logic and buffers", ("logic", "repair", "port", "physical")),
+        ("  logic", ("logic",)),
+        (f"  repair buffers ({', '.join(repair) or 'none'})", ("repair",)),
+        ("  port buffers", ("port",)),
+        ("  fill and antenna cells", ("physical",)),
+        ("Macros", ("macro", "macro added")),
+        ("  in the report", ("macro",)),
+        (f"  added by the configuration ({added or 'none'})", ("macro added",)),
+        ("Total", None),
+    ]
+    return [(label, [part(level, keys or list(level.by_group)) for level in levels]) for label, keys in table]
+
+
+def unit_rows(levels):
+    """Labels of the unit and sub-unit tables, with each level's keys of its unit sums."""
+    keys_of = defaultdict(list)
+    for level in levels:
+        for key in level.by_unit:
+            if key not in keys_of[key[0]]:
+                keys_of[key[0]].append(key)
+
+    def label_of(unit):
+        if unit in PREFIX_NAMES:
+            return f"{unit} ({PREFIX_NAMES[unit]})"
+        if re.fullmatch(r"eco\d+", unit):
+            return f"{unit} (functional ECO cells)"
+        if unit == PORTS:
+            return "logic driving only ports"
+        return unit
+
+    named = set().union(*(level.named for level in levels))
+    design = sorted(unit for unit in keys_of if unit in named)
+    flow = sorted(unit for unit in keys_of if unit not in design and unit != SYNTHESIZED)
+    units = [(unit, keys_of[unit]) for unit in design]
+    units += [(f"{SYNTHESIZED}, {sub}", [(SYNTHESIZED, sub)]) for _, sub in sorted(keys_of[SYNTHESIZED])]
+    units += [(label_of(unit), keys_of[unit]) for unit in flow]
+    units.append(("Total", None))
+
+    # Sub-units, each summed over the instances of its unit
+    subunits = defaultdict(list)
+    for unit in design:
+        for key in keys_of[unit]:
+            subunits[re.sub(r"\[\d+\]", "[*]", unit), re.sub(r"\[\d+\]", "[*]", key[1])].append(key)
+    several = {unit for unit, _ in subunits if sum(name == unit for name, _ in subunits) > 1}
+    inner = [(f"{unit}: {sub}", keys) for (unit, sub), keys in sorted(subunits.items()) if unit in several]
+    return units, inner
+
+
+COLUMNS = ("flop", "clock", "logic", "macro")
+
+
+def unit_sums(level, keys):
+    """Sums of each column over the given unit keys of a level, else None where it has none."""
+    if keys is None:
+        keys = list(level.by_unit)
+    keys = [key for key in keys if key in level.by_unit]
+    if not keys:
+        return None
+    return {column: Sums().merge(*(level.by_unit[key][column] for key in keys)) for column in COLUMNS}
+
+
+def print_level(level):
+    grand = level.grand
 
     # Power by group
-    def part(*keys):
-        return Sums().merge(*(by_group[key] for key in keys if key in by_group))
-
-    roots = sorted(set(clock_cells.values()))
-    repair = sorted({prefix_of(name) for name, group in groups.items() if group == "repair"})
-    added = ", ".join(f"{value:g} mW on each {macro}" for macro, value in sorted(adders.items()))
-    flops = part("flop quiet", "flop toggled")
-    clock = part("gate", *(f"clock {root}" for root in roots))
-    logic = part("logic", "repair", "port", "physical")
-    macro = part("macro", "macro added")
-    table = [
-        ("Flops", flops),
-        ("  output never toggled", part("flop quiet")),
-        ("  output toggled", part("flop toggled")),
-        ("Clock tree", clock),
-        *((f"  buffers and inverters, {root}", part(f"clock {root}")) for root in roots),
-        ("  clock gates", part("gate")),
-        ("Logic and buffers", logic),
-        ("  logic", part("logic")),
-        (f"  repair buffers ({', '.join(repair) or 'none'})", part("repair")),
-        ("  port buffers", part("port")),
-        ("  fill and antenna cells", part("physical")),
-        ("Macros", macro),
-        ("  in the report", part("macro")),
-        (f"  added by the configuration ({added or 'none'})", part("macro added")),
-        ("Total", part(*by_group)),
-    ]
+    table = [(label, sums[0]) for label, sums in group_rows([level])]
     width = max(len(label) for label, _ in table)
     print()
-    print(f"{args.level}, power by group, mW")
+    print(f"{level.name}, power by group, mW")
     print(f"  {'':<{width}} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9} {'share, %':>9}")
     for label, sums in table:
         if sums.added and not any(sums.parts):
@@ -530,6 +631,10 @@ def breakdown(args):
         else:
             parts = f"{sums.cells:7d} " + " ".join(figure(value) for value in sums.parts)
         print(f"  {label:<{width}} {parts} {figure(sums.total())} {percent(sums.total(), grand):>9}")
+    flops = part(level, ("flop quiet", "flop toggled"))
+    clock = part(level, ("gate", "gate inferred", *(f"clock {root}" for root in level.roots)))
+    logic = part(level, ("logic", "repair", "port", "physical"))
+    macro = part(level, ("macro", "macro added"))
 
     # Clock pins of the flops
     # A flop whose output never toggled spends its internal power on its clock pin, with
@@ -542,7 +647,8 @@ def breakdown(args):
     print(f"  {'clock':<8} {'clock gate':<40} {'flops':>6} {'quiet':>6} {'median, uW':>11} {'internal, mW':>13}")
     estimate = 0.0
     left_out = Sums()
-    for (root, gate), members in sorted(flops_by_clock.items(), key=lambda item: (item[0][0], item[0][1] or "")):
+    shown = defaultdict(list)
+    for (root, gate), members in sorted(level.flops_by_clock.items(), key=lambda item: (item[0][0], item[0][1] or "")):
         internals = [internal for internal, _ in members]
         quiet = [internal for internal, switching in members if switching == 0.0]
         median = statistics.median(quiet) if quiet else None
@@ -550,8 +656,19 @@ def breakdown(args):
             left_out.add(sum(internals), cells=len(members))
         else:
             estimate += sum(min(internal, median) for internal in internals)
-        shown = f"{1e3 * median:11.3f}" if median is not None else f"{'none':>11}"
-        print(f"  {root:<8} {gate or 'none':<40} {len(members):6d} {len(quiet):6d} {shown} {figure(sum(internals), 13)}")
+        rank = 0 if gate is None else 2 if gate in level.inferred else 1
+        shown[root, rank, "" if rank == 2 else gate or ""].append((gate, members))
+    for (root, rank, gate), entries in sorted(shown.items()):
+        members = [member for _, group in entries for member in group]
+        if rank == 2:
+            gate = f"inferred, {len(entries)} gates"
+        internals = [internal for internal, _ in members]
+        quiet = [internal for internal, switching in members if switching == 0.0]
+        median = f"{1e3 * statistics.median(quiet):11.3f}" if quiet else f"{'none':>11}"
+        print(f"  {root:<8} {gate or 'none':<40} {len(members):6d} {len(quiet):6d} {median} {figure(sum(internals), 13)}")
+    if level.inferred:
+        print("  The flops behind inferred gates are counted gate by gate, each at most at the median of its own")
+        print("  gate's quiet flops; their row shows the median of them all.")
     internal = flops.parts[0]
     print(f"  estimated clock pin power of the flops: {estimate:.3f} mW, {percent(estimate, internal, 1)}% of their "
           f"internal power and {percent(estimate, grand, 1)}% of the total")
@@ -567,60 +684,302 @@ def breakdown(args):
     print("Sign-off's groups against these groups, mW")
     for name, sums in (("sequential_power_mw", flops), ("clock_power_mw", clock),
                        ("combinational_power_mw", logic), ("macro_power_mw", macro)):
-        given = figure(figures[name]) if isinstance(figures.get(name), (int, float)) else f"{'not given':>9}"
+        given = level.figures.get(name)
+        given = figure(given) if isinstance(given, (int, float)) else f"{'not given':>9}"
         print(f"  {name:<24} {given}  here {figure(sums.total())}")
 
     # Power by unit
-    columns = ("flop", "clock", "logic", "macro")
-    keys_of = defaultdict(list)
-    for unit, sub in by_unit:
-        keys_of[unit].append((unit, sub))
-
-    def label_of(unit):
-        if unit in PREFIX_NAMES:
-            return f"{unit} ({PREFIX_NAMES[unit]})"
-        if re.fullmatch(r"eco\d+", unit):
-            return f"{unit} (functional ECO cells)"
-        if unit == PORTS:
-            return "logic driving only ports"
-        return unit
-
-    named = {unit_of(name)[0] for name in rows if unit_of(name)}
-    design = sorted(unit for unit in keys_of if unit in named)
-    flow = sorted(unit for unit in keys_of if unit not in design and unit != SYNTHESIZED)
-    units = [(unit, keys_of[unit]) for unit in design]
-    units += [(f"{SYNTHESIZED}, {sub}", [(SYNTHESIZED, sub)]) for _, sub in sorted(keys_of[SYNTHESIZED])]
-    units += [(label_of(unit), keys_of[unit]) for unit in flow]
-    units.append(("Total", list(by_unit)))
-
-    # Sub-units, each summed over the instances of its unit
-    subunits = defaultdict(list)
-    for unit in design:
-        for key in keys_of[unit]:
-            subunits[re.sub(r"\[\d+\]", "[*]", unit), re.sub(r"\[\d+\]", "[*]", key[1])].append(key)
-    several = {unit for unit, _ in subunits if sum(name == unit for name, _ in subunits) > 1}
-    inner = [(f"{unit}: {sub}", keys) for (unit, sub), keys in sorted(subunits.items()) if unit in several]
-
-    for title, lines in ((f"{args.level}, power by unit, mW", units),
-                         (f"{args.level}, power by sub-unit, summed over the instances of each unit, mW", inner)):
+    units, inner = unit_rows([level])
+    for title, lines in ((f"{level.name}, power by unit, mW", units),
+                         (f"{level.name}, power by sub-unit, summed over the instances of each unit, mW", inner)):
         width = max(len(label) for label, _ in lines)
         print()
         print(title)
         print(f"  {'':<{width}} {'cells':>7} {'flops':>9} {'clock':>9} {'logic':>9} {'macros':>9} {'total':>9} {'share, %':>9}")
         for label, keys in lines:
-            sums = {column: Sums().merge(*(by_unit[key][column] for key in keys)) for column in columns}
+            sums = unit_sums(level, keys)
             value = sum(item.total() for item in sums.values())
             print(f"  {label:<{width}} {sum(item.cells for item in sums.values()):7d} "
-                  + " ".join(figure(sums[column].total()) for column in columns)
+                  + " ".join(figure(sums[column].total()) for column in COLUMNS)
                   + f" {figure(value)} {percent(value, grand):>9}")
 
-    # Compare with sign-off's total
+
+def check_total(level):
+    """Fail unless the instances and the added macro power make sign-off's total."""
+    if abs(level.grand - level.figures["power_mw"]) > TOLERANCE_MW:
+        raise Failure(f"the instances and added macro power sum to {level.grand:.4f} mW, "
+                      f"and sign-off reports {level.figures['power_mw']:.4f} mW")
+    return (f"the {len(level.rows)} instances and added macro power sum to {level.grand:.3f} mW, "
+            f"sign-off's total {level.figures['power_mw']:.3f} mW")
+
+
+def print_comparison(before, after):
+    """Both levels by group and by unit, with the saving of each row."""
+    levels = [before, after]
+
+    def heading(title, width):
+        print()
+        print(f"{before.name} and {after.name}, {title}, mW; the saving is {before.name}'s less {after.name}'s")
+        print(f"  {'':<{width}} " + " ".join(f"{level.name:>25}" for level in levels) + f" {'saving':>9}")
+        print(f"  {'':<{width}} " + " ".join(f"{'cells':>7} {'total':>9} {'%':>7}" for _ in levels) + f" {'':>9}")
+
+    def line(label, sums, width):
+        cells = []
+        for level, entry in zip(levels, sums):
+            if entry is None:
+                cells.append(f"{'none':>7} {'':>9} {'':>7}")
+            else:
+                cells.append(f"{entry[0]:7d} {figure(entry[1])} {percent(entry[1], level.grand):>7}")
+        saving = figure(sums[0][1] - sums[1][1]) if None not in sums else ""
+        print(f"  {label:<{width}} {' '.join(cells)} {saving:>9}")
+
+    table = group_rows(levels)
+    width = max(len(label) for label, _ in table)
+    heading("power by group", width)
+    for label, sums in table:
+        line(label, [(entry.cells, entry.total()) for entry in sums], width)
+
+    units, inner = unit_rows(levels)
+    for title, lines in (("power by unit", units), ("power by sub-unit, summed over the instances of each unit", inner)):
+        width = max(len(label) for label, _ in lines)
+        heading(title, width)
+        for label, keys in lines:
+            sums = []
+            for level in levels:
+                found = unit_sums(level, keys)
+                sums.append(found and (sum(item.cells for item in found.values()),
+                                       sum(item.total() for item in found.values())))
+            line(label, sums, width)
+
+
+def read_activity(path, window_ns):
+    """Transitions in the power window and share of time high of each pin and port."""
+    lines = read_text(path).splitlines()
+    end = next((number for number, line in enumerate(lines) if not line.startswith("set ")), len(lines))
+    pins = {}
+    for number, line in enumerate(lines[:end], start=1):
+        match = ACTIVITY_LINE.fullmatch(line)
+        if not match:
+            raise Failure(f"{path} line {number} cannot be read: {line[:100]}")
+        try:
+            rate, high = float(match.group(2)), float(match.group(3))
+        except ValueError:
+            raise Failure(f"{path} line {number} holds a figure that is not a number: {line[:100]}")
+        if not (math.isfinite(rate) and rate >= 0 and 0 <= high <= 1):
+            raise Failure(f"{path} line {number} holds a rate or share out of range: {line[:100]}")
+        name = re.sub(r"\\(.)", r"\1", match.group(1))
+        if name in pins:
+            raise Failure(f"{path} line {number}: {name} stands twice")
+        pins[name] = (rate * window_ns * 1e-9, high)
+    if not pins:
+        raise Failure(f"{path} gives no pin's activity")
+    rest = lines[end:]
+    if not rest or not rest[0].startswith("foreach {objects setter}") or rest[-1] != "}":
+        raise Failure(f"{path} ends after line {end} without the commands that apply it, so it is cut short")
+    return pins
+
+
+def window_of(level):
+    window = level.figures.get("workload_ns")
+    if not isinstance(window, (int, float)) or not window > 0:
+        raise Failure(f"{level.out / 'report.json'} gives no power window (workload_ns)")
+    return window
+
+
+def transitions(level, activity, pin):
+    if pin not in activity:
+        raise Failure(f"{level.out / ACTIVITY_FILE} gives no activity for {pin}")
+    return activity[pin][0]
+
+
+def register_of(flop):
+    return re.sub(r"(\[\d+\])*\$_\w+_$", "", flop)
+
+
+def print_gates(level, activity):
+    """How often each inferred gate opened in the power window."""
+    if not level.inferred:
+        log(f"{level.name} has no inferred clock gates")
+        return
+    gates = {}
+    for gate in sorted(level.gate_flops.keys() | level.inferred):
+        clock = transitions(level, activity, f"{gate}.CLK")
+        gated = transitions(level, activity, f"{gate}.GCLK")
+        gates[gate] = (clock, gated, gated / clock if clock else None)
+
+    def open_share(gate):
+        share = gates[gate][2]
+        return "stopped" if share is None else f"{100 * share:.2f}"
+
+    # Shares of all inferred gates
     print()
-    if abs(grand - figures["power_mw"]) > TOLERANCE_MW:
-        raise Failure(f"the instances and added macro power sum to {grand:.4f} mW, "
-                      f"and sign-off reports {figures['power_mw']:.4f} mW")
-    log(f"pass, the {len(rows)} instances and added macro power sum to {grand:.3f} mW, "
-        f"sign-off's total {figures['power_mw']:.3f} mW")
+    print(f"{level.name}, inferred clock gates: transitions of each gate's GCLK against its CLK in the power window")
+    print(f"  from {ACTIVITY_FILE}, the first field of each pin's entry (transitions a second) times")
+    print(f"  report.json's checks.power.figures.workload_ns ({window_of(level):g} ns)")
+    bins = [("never open", lambda share: share == 0), ("open up to 1% of cycles", lambda share: 0 < share <= 0.01),
+            ("over 1% to 10%", lambda share: 0.01 < share <= 0.1), ("over 10% to 50%", lambda share: 0.1 < share <= 0.5),
+            ("over 50% to 90%", lambda share: 0.5 < share <= 0.9), ("over 90%, not always", lambda share: 0.9 < share < 1),
+            ("open at every cycle", lambda share: share >= 1)]
+    inferred = sorted(level.inferred)
+    print(f"  {'':<24} {'gates':>6} {'flops':>6}")
+    for label, test in bins:
+        chosen = [gate for gate in inferred if gates[gate][2] is not None and test(gates[gate][2])]
+        print(f"  {label:<24} {len(chosen):6d} {sum(len(level.gate_flops[gate]) for gate in chosen):6d}")
+    stopped = [gate for gate in inferred if gates[gate][2] is None]
+    if stopped:
+        print(f"  {'clock pin never toggled':<24} {len(stopped):6d} {sum(len(level.gate_flops[gate]) for gate in stopped):6d}")
+    edges = sum(len(level.gate_flops[gate]) * gates[gate][0] for gate in inferred)
+    passed = sum(len(level.gate_flops[gate]) * gates[gate][1] for gate in inferred)
+    print(f"  {len(inferred)} gates, {sum(len(level.gate_flops[gate]) for gate in inferred)} flops behind them;"
+          f" {percent(passed, edges)}% of the clock edges at the gates reach those flops")
+
+    # Shares by unit, weighted by the flops behind each gate
+    by_unit = defaultdict(list)
+    for gate in inferred:
+        by_unit[level.gate_units.get(gate, (SYNTHESIZED, SHARED_UNITS))[0]].append(gate)
+    print()
+    print(f"{level.name}, inferred clock gates by unit, open share weighted by the flops behind each gate")
+    width = max(len(unit) for unit in by_unit)
+    print(f"  {'':<{width}} {'gates':>6} {'flops':>6} {'open, %':>8}")
+    for unit, members in sorted(by_unit.items()):
+        flops = sum(len(level.gate_flops[gate]) for gate in members)
+        edges = sum(len(level.gate_flops[gate]) * gates[gate][0] for gate in members)
+        passed = sum(len(level.gate_flops[gate]) * gates[gate][1] for gate in members)
+        print(f"  {unit:<{width}} {len(members):6d} {flops:6d} {percent(passed, edges):>8}")
+
+    # Largest gated groups
+    largest = sorted(inferred, key=lambda gate: (-len(level.gate_flops[gate]), gate))[:10]
+    print()
+    print(f"{level.name}, the ten inferred gates with the most flops behind them")
+    print(f"  {'gate':<18} {'flops':>5} {'registers':<48} {'clock pin fed by':<36} {'CLK':>7} {'GCLK':>7} {'open, %':>8}")
+    for gate in largest:
+        registers = sorted({register_of(flop) for flop in level.gate_flops[gate]})
+        names = registers[0] if len(registers) == 1 else f"{registers[0]} and {len(registers) - 1} more"
+        print(f"  {gate:<18} {len(level.gate_flops[gate]):5d} {names:<48} {level.gate_above.get(gate, 'none'):<36} "
+              f"{gates[gate][0]:7.0f} {gates[gate][1]:7.0f} {open_share(gate):>8}")
+
+    # Sample clock pins
+    # The flop's clock pin is compared with its clock port, so that a gate above the gate counts too.
+    ranked = sorted((gate for gate in inferred if gates[gate][2] is not None and level.gate_flops[gate]),
+                    key=lambda gate: (gates[gate][2], gate))
+    rtl = sorted(gate for gate in gates if gate not in level.inferred and level.gate_flops[gate])
+    samples = []
+    shut = [gate for gate in ranked if gates[gate][2] == 0]
+    opened = [gate for gate in ranked if gates[gate][2] > 0]
+    if shut:
+        samples.append(("never open, inferred", shut[0]))
+    if opened:
+        samples += [("mostly shut, inferred", opened[0]), ("most open, inferred", opened[-1])]
+    if rtl:
+        samples.append(("RTL gate", rtl[0]))
+        lowest = min(rtl, key=lambda gate: (gates[gate][2] if gates[gate][2] is not None else 2, gate))
+        if lowest != rtl[0]:
+            samples.append(("RTL gate, least open", lowest))
+    print()
+    print(f"{level.name}, clock pins of sample gated flops against their clock ports, transitions in the window")
+    print(f"  {'':<22} {'flop':<64} {'gate':<38} {'port':<6} {'port':>7} {'CLK':>7} {'share, %':>9}")
+    for label, gate in samples:
+        flop = sorted(level.gate_flops[gate])[0]
+        root = level.flop_clocks[flop][0]
+        master = level.instances[flop][0]
+        pin = sorted(level.cells[master]["clocks"])[0]
+        at_port = transitions(level, activity, root)
+        at_pin = transitions(level, activity, f"{flop}.{pin}")
+        print(f"  {label:<22} {flop:<64} {gate:<38} {root:<6} {at_port:7.0f} {at_pin:7.0f} {percent(at_pin, at_port, 3):>9}")
+
+
+def print_enables(before, before_activity, after):
+    """The load-enable registers, taken as the flops that the gated level puts behind inferred gates."""
+    enables = sorted(flop for gate in after.inferred for flop in after.gate_flops[gate])
+    if not enables:
+        log(f"{after.name} has no flop behind an inferred gate")
+        return
+    counts = defaultdict(Sums)
+    for flop in enables:
+        if before.groups.get(flop) != "flop":
+            raise Failure(f"{flop}, behind an inferred gate at {after.name}, is no flop of {before.name}")
+        pins = before.cells[before.instances[flop][0]]["inputs"] | before.cells[before.instances[flop][0]]["outputs"]
+        if not {"D", "Q"} <= pins:
+            raise Failure(f"{flop} of {before.name} has no D and Q pins")
+        output = transitions(before, before_activity, f"{flop}.Q")
+        data = transitions(before, before_activity, f"{flop}.D")
+        keys = ["all", "Q never toggled" if output == 0 else "Q toggled", "D never toggled" if data == 0 else "D toggled"]
+        for key in keys:
+            counts[key, before.name].add(sum(before.rows[flop][1:]))
+            counts[key, after.name].add(sum(after.rows[flop][1:]))
+    print()
+    print(f"Load-enable registers of {before.name}: the flops that {after.name} puts behind an inferred gate, matched")
+    print(f"by instance name; Q and D transitions from {before.name}'s {ACTIVITY_FILE}, power from each level's")
+    print("power/instances.tsv")
+    print(f"  {'':<18} {'flops':>6} {before.name + ', mW':>18} {after.name + ', mW':>18} {'saving, mW':>11}")
+    for key in ("all", "Q never toggled", "Q toggled", "D never toggled", "D toggled"):
+        first, second = counts[key, before.name], counts[key, after.name]
+        print(f"  {key:<18} {first.cells:6d} {figure(first.total(), 18)} {figure(second.total(), 18)} "
+              f"{figure(first.total() - second.total(), 11)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--out", required=True, help="sign-off's output folder")
+    parser.add_argument("--netlist", required=True, help="the level's routed netlist")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells and macros")
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--activity", action="store_true",
+                        help="read sign-off's pin activity for the clock gates and load-enable registers")
+    parser.add_argument("--compare", metavar="OUT", help="sign-off's output folder of a level to set beside this one")
+    parser.add_argument("--compare-level")
+    parser.add_argument("--compare-netlist")
+    parser.add_argument("--compare-config")
+    args = parser.parse_args()
+    other = (args.compare, args.compare_level, args.compare_netlist, args.compare_config)
+    if any(other) and not all(other):
+        parser.error("--compare needs --compare-level, --compare-netlist and --compare-config")
+    try:
+        return breakdown(args)
+    except Failure as error:
+        log(f"FAIL {error}")
+        return 1
+
+
+def breakdown(args):
+    cells = {}
+
+    def liberty():
+        if not cells:
+            log(f"reading {' '.join(Path(path).name for path in args.liberty)}")
+            cells.update(read_liberty(args.liberty))
+        return cells
+
+    level = analyse(args.level, args.out, args.netlist, args.config, liberty)
+    print_level(level)
+    print()
+    result = check_total(level)
+
+    # The level before
+    if args.compare:
+        log(f"{level.name}: {result}")
+        before = analyse(args.compare_level, args.compare, args.compare_netlist, args.compare_config, liberty)
+        log(f"{before.name}: {check_total(before)}")
+        print_comparison(before, level)
+        print()
+
+    # Gate openings and load-enable registers
+    if args.activity:
+        path = level.out / ACTIVITY_FILE
+        log(f"{level.name}: reading {path}")
+        activity = read_activity(path, window_of(level))
+        log(f"activity of {len(activity)} pins and ports over {window_of(level):g} ns")
+        print_gates(level, activity)
+        if args.compare:
+            path = before.out / ACTIVITY_FILE
+            log(f"{before.name}: reading {path}")
+            before_activity = read_activity(path, window_of(before))
+            log(f"activity of {len(before_activity)} pins and ports over {window_of(before):g} ns")
+            print_enables(before, before_activity, level)
+        print()
+
+    log(f"pass, {result}")
     return 0
 
 
