@@ -6,10 +6,109 @@ added the four-channel derivative ``sbt4`` and signed ``sbt`` off again with
 the derivative's clock trunk and hold repair. Release 1.2 added
 ``sbt4_eco1``, which is ``sbt4`` with the loss-of-lock flags, and release 1.3
 added ``sbt4_compact``, the compact four-channel block for the next chip's
-smaller slot, with release 1.2's function laid out from the start. The README
-gives the current release, its targets and its open items. The earlier
-releases are kept here, newest first, with the verdicts, targets and closed
-items that they had.
+smaller slot, with release 1.2's function laid out from the start. Release
+1.4 added ``sbt4_lp``, the compact block with clock gates that synthesis
+infers from the registers' load enables. The README gives the current
+release, its targets and its open items. Releases 1.0 to 1.3 are kept here,
+newest first, with the verdicts, targets and closed items that they had.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``sbt4_compact``, the four-channel block for the next chip's
+slot of at most 3.70 mm2, with the shape, edges and pin order of ``sbt4``.
+Its function is that of release 1.2. The Makefile applies the patches in
+``eco/`` to a copy of the frozen RTL and bench, and the level synthesizes and
+lays them out from the start, so ``ID`` reads version 2 and the loss-of-lock
+flags are there. The outline was derived at 65% starting utilization from
+the level's first synthesis and fixed there. Soft blockages keep logic out
+of the pin channels, and three settings of the level remove repair and tie
+cells that no limit needs (run records The compact four-channel block and
+Repair cells of the four-channel derivative). The other three levels keep
+their sources, and ``sbt4`` still rebuilds byte for byte.
+
+Release 1.3 is the design of commit ``54d121a``, which holds the figures of
+the record run of ``sbt4_compact``, ``make signoff-record LEVEL=sbt4_compact``
+at commit ``2b37779`` (``SIGNOFF PASS sbt4_compact: 29 passed``, every own
+check passing). At commit ``54d121a``, plain ``make signoff`` at each level
+ended::
+
+    SIGNOFF PASS sbt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sbt4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sbt4_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sbt4_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record was compared and every own check passed after each. Every run
+started from empty build folders in a second checkout with the lock beside
+it, two at a time. ``sbt4`` was rebuilt byte for byte against release 1.1's
+checksums, and so was the ECO's start inside the ``sbt4_eco1`` run, whose
+ECO layout equals that of release 1.2. The ``sbt4_compact`` layout equals
+that of its record run. The later commits up to ``0167ca7`` change only
+documents and run records.
+
+Targets and results, ``sbt4_compact``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sbt4_compact`` keeps every limit and budget of ``sbt4``, whose table is
+under release 1.1 below, and adds the slot. Its figures come from the record
+run at commit ``2b37779`` unless another run is named. The figures given for
+``sbt4_eco1`` come from release 1.2's record run at commit ``4896cf1``.
+
+=====================================  ====================================  ========================================================
+Target                                 Specification                         Result
+=====================================  ====================================  ========================================================
+Die area                               at most 3,700,000 um2 at 1.5:1 (the   2,344.80 x 1,572.48 um, 3,687,151 um2 (``sbt4_eco1``:
+                                       chip's slot), outline derived at 65%  4,589,938 um2)
+                                       starting utilization, 3,687,152 um2
+Starting utilization                   65% at the first synthesis            65.0%: 1,140,674 um2 of cells with scan flops and
+                                                                             1,200,819 um2 of macros
+Function                               release 1.2's, from the patched RTL   bench 12 of 12 runs on RTL and both netlists, ``ID``
+                                       and bench                             version 2, throughput 4 cycles a sample, history read in
+                                                                             4 cycles
+Cells                                  at most 1.5 times the planned 62,000  65,736 synthesized, 75,028 placed without fill and
+                                       (sign-off's size check)               antenna cells (``sbt4_eco1``: 77,222)
+Cell area                              no bar of its own                     1,223,092 um2 (``sbt4_eco1``: 1,240,405 um2)
+Repair and tie cells                   only those that a limit needs         12,377 (``sbt4_eco1``: 15,140), 90,981 um2 (111,108 um2)
+Power, typical corner, full histories  at most ``sbt4_eco1``'s 79.41 mW      79.15 mW, of which flops 44.60 and clock tree 18.73 mW
+Core clock, setup at the slow corner   8.70 ns, 0.26 ns uncertainty          met, +0.349 ns, on ``rec_ready`` into the record queue
+                                                                             (``sbt4_eco1``: +0.972 ns)
+Hold at the fast corner                0.05 ns uncertainty                   met, +0.071 ns; +0.174 ns into the macros
+Clock insertion and skew, slow corner  at most 2.7 ns and 0.6 ns over every  1.500 to 1.760 ns, skew 0.260 ns
+                                       register and macro clock pin
+Bank read registers                    0 to 0.3 ns after ``A_CLK`` at three  0.058 to 0.185 ns
+                                       corners
+Port budgets                           as ``sbt4``                           met, least setup slack +0.349 ns at ``rec_ready``
+Static drop per rail                   3%, of which the block takes 2%       VDD 0.18%, VSS 0.16% at 79.15 mW
+DC current density                     within the kit's limits               worst 0.229 of the limit
+DRC and LVS                            clean                                 0 markers with the kit's main and extra rules, LVS clean
+Scan                                   eight chains, shifted on the routed   chains of 1,293 or 1,294 flops on ``clk`` and 728 on
+                                       netlist                               ``pclk``, all eight shift
+Testbench                              matches the model cycle for cycle     100% of lines and branches, mutants 29 of 30 and 18 of
+                                                                             20
+Hand-off                               views and their check                 new abstract, timing views and constraints,
+                                                                             ``make views-check LEVEL=sbt4_compact`` passes
+=====================================  ====================================  ========================================================
+
+Closed for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run record The compact four-channel block describes each of these
+items, and the records named with an item give its details:
+
+* ``sbt4_compact`` in the chip's slot, with release 1.2's function, signed
+  off with its outline fixed as a goal under the locked slot.
+* No overflow in the pin channels or column gaps at global route, after soft
+  blockages kept logic out of the pin channels.
+* 2,763 repair and tie cells (19,640 um2) fewer than at ``sbt4_eco1``, each
+  group traced to the stage and command that adds it (run record Repair
+  cells of the four-channel derivative). The ``rebuffer`` cells of
+  timing-driven placement stay, because the fanout, slew and capacitance
+  limits need them.
+* The power breakdown by group and unit at both four-channel levels from
+  sign-off's per-instance report (``make power-breakdown``, run record Power
+  by group and unit).
+* The routed netlist is proved equal to the RTL in every whole sign-off run
+  (``make equivalence-routed``).
 
 Release 1.2
 -----------
