@@ -25,6 +25,7 @@ CHANNEL_COLORS = ["#0072b2", "#009e73", "#d55e00", "#56b4e9", "#117733"]
 # Cells that the flow added
 NEUTRAL = [
     ("clock", "clock tree buffers", "#3a3a3a", r"(clkbuf_|clock_align\d|clock_trunk\d)"),
+    ("gates", "inferred clock gates, ties", "#6a6a00", r"clockgate\$_\d+(_\d+)?$"),
     ("repair", "repair buffers", "#a0a0a0",
      r"(rebuffer|fanout|hold|load_slew|input|output|port_buffer|max_cap|split|repeater|wire)\d+$"),
     ("physical", "fill and antenna cells", "#e6e6e6", r"(FILLER_|ANTENNA_|TAP_|PHY_)"),
@@ -366,8 +367,8 @@ def draw(arguments, design, masters, units, classes, label, macros, tree, counts
     # at fractions of a pixel leave white lines between them.
     layers = defaultdict(list)
     for name, key in classes.items():
-        color = colors[key] if key in ("clock", "repair", "physical") else colors[label[name]]
-        layers[0 if key == "physical" else 2 if key == "clock" else 1].append((color, box(name)))
+        color = colors[key] if key in ("clock", "gates", "repair", "physical") else colors[label[name]]
+        layers[0 if key == "physical" else 2 if key in ("clock", "gates") else 1].append((color, box(name)))
     for layer in sorted(layers):
         current = None
         for color, (left, top, right, bottom) in sorted(layers[layer], key=lambda item: item[0]):
