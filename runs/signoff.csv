@@ -67,3 +67,20 @@ sbt4_eco1,setup_slack_ns,0.97219
 sbt4_eco1,synth_cells,65736
 sbt4_eco1,timed_endpoints,44501
 sbt4_eco1,wire_length_um,4.78523e+06
+sbt4_lp,bench_cycles_per_sample,4
+sbt4_lp,bench_full_history_from_ns,1.82888e+07
+sbt4_lp,bench_full_history_to_ns,1.85738e+07
+sbt4_lp,bench_history_read_cycles,4
+sbt4_lp,cell_area_um2,1.13503e+06
+sbt4_lp,core_area_um2,3.60273e+06
+sbt4_lp,die_area_um2,3.68715e+06
+sbt4_lp,excepted_endpoints,6686
+sbt4_lp,exceptions,10
+sbt4_lp,hold_slack_ns,0.063932
+sbt4_lp,max_delays_ns,68.7
+sbt4_lp,period_ns,8.7
+sbt4_lp,power_mw,40.4109
+sbt4_lp,setup_slack_ns,0.271011
+sbt4_lp,synth_cells,51979
+sbt4_lp,timed_endpoints,46571
+sbt4_lp,wire_length_um,4.43259e+06
