@@ -844,3 +844,75 @@ counters, and it sets the block's worst setup path. Its timing model asks 33 ps 
 hold of a falling ``rec_ready`` at the slow corner than OpenROAD's timing of
 the block, for the reason given in section Checking the views, which is the
 chip's safe side.
+
+Low-power block at sbt4_lp
+--------------------------
+
+``sbt4_lp`` is ``sbt4_compact`` with clock gates that synthesis infers from
+the load enables of its registers (run record The low-power compact block).
+It fits the same slot with the same abstract: the die, the pins, their
+positions, layers and shapes, the supply straps and feed points
+(signoff/sbt4_lp.supply.toml, the same points as ``sbt4_compact``'s) and the
+function, ``ID`` (version 2), registers, clocks, modes and port budgets do not
+change. ``make views-same LEVEL=sbt4_lp`` compares the two abstracts. Build the
+views with ``make gds views LEVEL=sbt4_lp`` and check them with ``make
+views-check LEVEL=sbt4_lp``.
+
+What changes for the chip is the timing views, the constraints' mean clock
+arrivals, and the power. Take ``sbt4_lp``'s own views and constraints, and
+budget its supply at its own figure. Every figure in this section comes from
+the record run of ``sbt4_lp`` (``make signoff-record LEVEL=sbt4_lp``) at
+commit d20d336.
+
+=====================================  ====================  ======================
+Item                                   ``sbt4_compact``      ``sbt4_lp``
+=====================================  ====================  ======================
+Power, typical corner, full histories  79.15 mW              40.41 mW
+Clock gates                            14, in the RTL        14 and 1,036 inferred
+Flops behind an inferred gate          none                  7,730 of 9,783
+Scan                                   eight chains          eight chains, the same
+                                                             lengths; every gate's
+                                                             test enable on
+                                                             ``scan_en``
+=====================================  ====================  ======================
+
+Clocks
+~~~~~~
+
+``clk`` enters through the same trunk. Each gated branch is one gate and one
+buffer deeper, and the tree builder balances it against the free ones. From
+``make clock-tree LEVEL=sbt4_lp`` with the late derate over every register
+and macro clock pin:
+
+========  ===============  =========  ========  ======================
+Corner    Insertion, ns    Skew, ns   Sinks     Bank read registers
+                                                after A_CLK, ns
+========  ===============  =========  ========  ======================
+slow      1.591 to 1.930   0.340      9,063     0.134 to 0.198
+typ       1.033 to 1.253   0.220      9,063     0.087 to 0.129
+fast      0.708 to 0.862   0.154      9,063     0.061 to 0.096
+========  ===============  =========  ========  ======================
+
+Port timing
+~~~~~~~~~~~
+
+The worst port slack of each group on sign-off's extraction, from ``make
+port-report LEVEL=sbt4_lp``:
+
+=================  ==================  ==================
+Ports              Setup, slow, ns     Hold, fast, ns
+=================  ==================  ==================
+``smp_*``          +3.345              +0.147
+``rec_ready``      +0.542              +0.404
+``rec_*`` outputs  +3.276              +0.254
+APB inputs         +3.212              +0.438
+APB outputs        +7.015              +0.518
+``scan_in``        +1.152              +0.390
+``scan_out``       +1.472              +0.464
+=================  ==================  ==================
+
+``rec_ready`` has the least setup slack, now into the enable of an inferred
+gate in front of eight bits of the record queue's slots rather than into its
+drop counters. The
+gate samples its enable at its own clock pin, one gate earlier than the
+registers it feeds.

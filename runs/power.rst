@@ -555,10 +555,12 @@ Not checked
 * Sign-off keeps no count of its own for a pin. Each pin's figure is that of
   its net, and the open shares come from a simulation without cell delays,
   so the gates' latches and any glitch on their enables are not seen.
-* Why synthesis left 397 load-enable flops, mostly ``u_apb``'s mirror and
-  snapshot registers, without an inferred gate is not examined here.
+* The 397 load-enable flops that synthesis left without an inferred gate,
+  mostly ``u_apb``'s mirror and snapshot registers, are accounted for in the
+  run record The low-power compact block, section Gating.
 * The routed netlist of ``sbt4_lp`` holds 1,036 ``sg13g2_tielo`` cells named
   after the inferred gates (``clockgate$_1000_12`` and so on) whose outputs
-  drive nothing, apparently left when the scan swap moved the gates' test
-  enables onto ``scan_en``. They draw 0.00006 mW together, and their area
-  and cause are not examined here.
+  drive nothing, left when the scan swap moved the gates' test enables onto
+  ``scan_en``. They draw 0.00006 mW together; the run record The low-power
+  compact block, section Tie cells left by the scan swap, says why they
+  stay.

@@ -76,3 +76,8 @@ rel13-sbt,signoff,0.712,,0.082,,0,993653,,"sbt make signoff at 54d121a in a seco
 rel13-sbt4,signoff,0.979,,0.092,,0,1239132,,"sbt4 make signoff at 54d121a in a second checkout, DEF and netlist identical to release 1.1, SIGNOFF PASS with 30 checks (record compared), every own check passes, 64 min"
 rel13-sbt4_eco1,signoff,0.972,,0.093,,0,1240405,,"sbt4_eco1 make signoff at 54d121a in a second checkout, start matched, ECO DEF identical to release 1.2, SIGNOFF PASS with 31 checks (record compared), every own check passes, 66 min"
 rel13-sbt4_compact,signoff,0.349,,0.071,,0,1223092,67.3,"sbt4_compact make signoff at 54d121a in a second checkout, DEF identical to the record run, SIGNOFF PASS with 30 checks (record compared), every own check passes, 53 min"
+lp-synth1,synth,,,,,,,,"sbt4_lp first synthesis with clock gating and the block's constraints alone: 70 gates for 330 bits, none in the core"
+lp-synth,synth,0.300,,,,,,,"sbt4_lp with flow/synth_gating.sdc, 2 to 8 bits a gate and the exceptions: 1,036 gates for 7,730 bits, 51,987 cells, synthesis estimate"
+lp-first,signoff,0.271,,0.064,0,,,,"sbt4_lp first layout at 591a89b, signoff --only slack,clocks,electrical,power: 40.41 mW, gating setup +0.542 ns (make gating-slack)"
+lp-ties,route,,,,,,,,"sbt4_lp with the gates' unloaded tie cells removed in the scan swap: read registers of banks 0, 1, 4 and 5 at +0.315 to +0.470 ns after A_CLK, taken back"
+rec-sbt4_lp,signoff,0.271,,0.064,,0,1135025,64.8,"sbt4_lp make signoff-record at d20d336 in a second checkout, layout equal to the first, SIGNOFF PASS with 29 checks, every own check passes, 67 min"

@@ -596,3 +596,33 @@ The three survivors of the default draw are those of the other four-channel
 levels' draws and are discussed above: ``DROPS`` saturation
 (``drop_count != 16'hffff`` stuck at 1), the NCO's carry register with its
 advance inverted, and the stuck bank read enable.
+
+Low-power level
+---------------
+
+``sbt4_lp`` shares the patched sources and bench of ``sbt4_compact``, and
+its netlists hold 1,036 clock gates that synthesis inferred. In the record
+run (``make signoff-record LEVEL=sbt4_lp`` at commit d20d336):
+
+==========================  =================================================
+Check                       Result
+==========================  =================================================
+Bench                       12 of 12 runs, on RTL and both netlists
+Coverage                    100% of lines and branches
+Mutants, default draw       29 of 30, 18 of 20 in control logic
+RTL comparison              passes; 250 of 31,720 compare points left to
+                            random cycles, 9,533 of 9,783 next states proved,
+                            every clock, edge, reset and set proved
+Equivalence, routed         the routed netlist equals the RTL, the gates taken
+                            as the enables they replace
+History latency             in 4 cycles, in both simulators
+Scan shift                  all 8 chains of the routed netlist
+Four-state reset            45,141 checks on the RTL and on the gated
+                            synthesized netlist, every output known after
+                            reset
+==========================  =================================================
+
+The survivors of the default draw are the same three as at ``sbt4_compact``.
+The sign-off RTL comparison proves every register's clock with the gates in
+front of it, and the points left to random cycles are again mixer and voter
+products.
