@@ -9,14 +9,15 @@ Metal1 to Metal5 and the supply straps are on TopMetal1. TopMetal2 is left to
 the chip. This guide gives what you need to place the block, feed it, clock
 it, test it and time it.
 
-Release 1.3 ships this block, ``sbt``, its four-channel derivative,
+Release 1.4 ships this block, ``sbt``, its four-channel derivative,
 ``sbt4``, ``sbt4_eco1``, which is ``sbt4`` with sticky loss-of-lock flags
-added by a functional ECO, and ``sbt4_compact``, the function of
-``sbt4_eco1`` in a die of 80% of its area, all four signed off at one
-commit. Section Four-channel derivative gives what differs at ``sbt4``,
-section Loss-of-lock flags at sbt4_eco1 what changes for you at
-``sbt4_eco1``, and section Compact block at sbt4_compact what changes at
-``sbt4_compact``.
+added by a functional ECO, ``sbt4_compact``, the function of ``sbt4_eco1``
+in a die of 80% of its area, and ``sbt4_lp``, the compact block with clock
+gates inferred by synthesis, all five signed off at one commit. Section
+Four-channel derivative gives what differs at ``sbt4``, section Loss-of-lock
+flags at sbt4_eco1 what changes for you at ``sbt4_eco1``, section Compact
+block at sbt4_compact what changes at ``sbt4_compact``, and section
+Low-power block at sbt4_lp what changes at ``sbt4_lp``.
 ``sbt`` and ``sbt4`` are the designs of release 1.1. Since release 1.0, ``sbt`` takes ``clk``
 through a designed trunk, hold into its macros is repaired with more margin
 and its read registers are aligned at two corners, so its layout and clock
