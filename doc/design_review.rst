@@ -191,18 +191,26 @@ changes, and the clock, timing and power budgets.
 ID    Failing case                                              Severity  Fix                                                       Covered by
 ====  ========================================================  ========  ========================================================  =============================================
 L1    If the power figure took the clock pins' activity from    High      Sign-off runs the power workload on the final netlist     Sign-off ``power`` at ``sbt4_lp``; the gated
-      a run without the inferred gates, every clock pin                   and takes the activity of the clock pins from it, so a    clock pins sampled in runs/power.rst; ``make
-      behind a shut gate would still count two edges a                    shut gate stops its registers' clock pins in the          power-breakdown`` with the inferred gates as a
-      period, the never-loading registers would stay in the               figure.                                                   row of their own
+      a run without the inferred gates, every clock pin                   and takes the activity of the clock pins from it, so a    clock pins sampled in the run record Power by
+      behind a shut gate would still count two edges a                    shut gate stops its registers' clock pins in the          group and unit; ``make power-breakdown`` with
+      period, the never-loading registers would stay in the               figure.                                                   the inferred gates as a row of their own
       figure, and the level would miss 59.4 mW while the
       silicon saves the power.
 L2    The plan gave the clock root two ways: near ``sbt4``'s    Low       The plan takes the tree as built at ``sbt4_compact``,     ``make clock-tree`` on the routed layout at
       insertion from the west pin, which leaves about 0.1 ns              root at the core's centre, with its measured 1.500 to     three corners, and sign-off ``clocks``
       under the 2.7 ns cap for a gate level, and the built                1.760 ns, which leaves about 0.94 ns for a gate and the
       tree from the core's centre.                                        buffer behind it.
-L3    The power of the never-loading registers was quoted as    Low       The figure is quoted as ``sbt4_eco1``'s, and the run      The count on ``sbt4_compact``'s report in
-      release 1.3's but counted at ``sbt4_eco1``, so the                  record counts it again on ``sbt4_compact``'s report.      runs/power.rst
+L3    The power of the never-loading registers was quoted as    Low       The figure is quoted as ``sbt4_eco1``'s, and the run      The count on ``sbt4_compact``'s report in the
+      release 1.3's but counted at ``sbt4_eco1``, so the                  record counts it again on ``sbt4_compact``'s report.      run record Power by group and unit
       room left for the gates and their trees under the
       59.4 mW limit was not known for the level it applies
       to.
 ====  ========================================================  ========  ========================================================  =============================================
+
+Sign-off's power at ``sbt4_lp`` was 40.41 mW in the record run and in an
+earlier run on the same layout. In the earlier run's activity, a flop behind
+a gate that never opened shows no clock transition while the clock shows
+65,535 in the window (L1). The tree
+measured 1.591 to 1.930 ns at the slow corner with a skew of 0.340 ns (L2).
+On ``sbt4_compact``'s report, the 4,782 load-enable registers that never
+loaded drew 23.17 mW, against 23.9 mW at ``sbt4_eco1`` (L3).
