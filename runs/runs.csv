@@ -81,3 +81,8 @@ lp-synth,synth,0.300,,,,,,,"sbt4_lp with flow/synth_gating.sdc, 2 to 8 bits a ga
 lp-first,signoff,0.271,,0.064,0,,,,"sbt4_lp first layout at 591a89b, signoff --only slack,clocks,electrical,power: 40.41 mW, gating setup +0.542 ns (make gating-slack)"
 lp-ties,route,,,,,,,,"sbt4_lp with the gates' unloaded tie cells removed in the scan swap: read registers of banks 0, 1, 4 and 5 at +0.315 to +0.470 ns after A_CLK, taken back"
 rec-sbt4_lp,signoff,0.271,,0.064,,0,1135025,64.8,"sbt4_lp make signoff-record at d20d336 in a second checkout, layout equal to the first, SIGNOFF PASS with 29 checks, every own check passes, 67 min"
+rel14-sbt,signoff,,,,,0,,,"sbt make signoff at 504ad73 in its own checkout, SIGNOFF PASS with 30 checks (record compared), every own check passes, 41 min"
+rel14-sbt4,signoff,,,,,0,,,"sbt4 make signoff at 504ad73, DEF and netlist identical to release 1.1, SIGNOFF PASS with 30 checks, every own check passes, 67 min"
+rel14-sbt4_eco1,signoff,,,,,0,,,"sbt4_eco1 make signoff at 504ad73, start matched, ECO DEF identical to release 1.2, SIGNOFF PASS with 31 checks, every own check passes, 69 min"
+rel14-sbt4_compact,signoff,,,,,0,,,"sbt4_compact make signoff at 504ad73, DEF identical to its record run, SIGNOFF PASS with 30 checks, every own check passes, 56 min"
+rel14-sbt4_lp,signoff,0.271,,0.064,,0,1135025,64.8,"sbt4_lp make signoff at 504ad73, DEF identical to its record run, SIGNOFF PASS with 30 checks, every own check passes, 72 min"
