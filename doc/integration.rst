@@ -436,8 +436,12 @@ Reset and test
 
 ``rst_n`` and ``presetn`` are asserted asynchronously, and each is released
 through its own two-flop synchronizer, so you can drive them from any clock.
-The internal core reset ends 18 ``clk`` cycles after ``rst_n`` rises, and a
-sample can be accepted from then on (interface description, section Resets).
+Because ``rec_valid`` falls with ``rst_n`` and not at a ``clk`` edge, reset
+the decoder's record input with ``rst_n``, or assert ``rst_n`` synchronously
+to ``clk``. The internal core reset ends 18 ``clk`` cycles after ``rst_n``
+rises, and a sample can be accepted from then on (interface description,
+section Resets). When ``pclk`` may be stopped, and when it must run through
+a core reset, is given in the interface description, section Ports.
 
 Tie ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode both
 are high and both clocks run at 25 MHz. With ``scan_mode`` high, each reset

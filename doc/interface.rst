@@ -35,8 +35,21 @@ Port                          Dir  Width  Edge   Function
 ============================  ===  =====  =====  ===========================================
 
 Every input is sampled on the rising edge of its clock, and every output
-changes only just after a rising edge of its clock. ``rec_*`` and ``smp_*``
-belong to ``clk``, ``apb_*`` to ``pclk``.
+changes only just after a rising edge of its clock, except at the assertion
+of a reset: ``rec_valid`` falls as soon as ``rst_n`` falls, and
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` clear as soon as
+``presetn`` falls. A ``scan_out`` bit shows the last flop of its chain, so it
+also changes as soon as a reset falls if that flop takes the reset; which
+flops end the chains depends on the layout. ``rec_*`` and ``smp_*`` belong to
+``clk``, ``apb_*`` to ``pclk``.
+
+The block is specified at the rated periods, 8.70 ns for ``clk`` and 20 ns
+for ``pclk`` (40 ns for both in shift mode). You can stop ``pclk`` between APB
+transfers, but not from the fall of ``rst_n`` until ``CORE_RESET`` has fallen
+again, because the APB side learns of a core reset only while ``pclk`` runs.
+The core runs on while ``pclk`` is stopped. A status read sooner than the
+status age bound (section Register map) after ``pclk`` restarts may show a
+value that the core held before the restart.
 
 Samples
 -------
@@ -84,10 +97,14 @@ APB
 The APB slave takes 32-bit accesses at 12-bit byte addresses; ``apb_paddr``
 bits 1:0 are ignored. Every output comes from a register, and the response
 to an access is decided from its setup phase. Registers of the ``pclk``
-domain (ID, STATUS and the predict staging) answer with no wait state. Reads
-of the other registers are answered from the APB side's mirror or snapshot,
-also with no wait state. A write to a core register holds ``apb_pready`` low
-until the core acknowledges it, which takes a few cycles of both clocks.
+domain (ID, STATUS and the predict staging) are read and written there, and
+reads of the other registers are answered from the APB side's mirror or
+snapshot. A write to ``CTRL``, ``VOTE_T``, ``GAIN``,
+``LOCK_T`` or ``PRED_COMMIT`` that does not end in an error holds
+``apb_pready`` low until the core acknowledges it. Every other access is
+answered with no wait state, a write to a read-only register and an access
+that ends in an error included, apart from the waits after an APB reset and a
+write that was already waiting when the core-reset flag rose.
 
 ``apb_pready`` is low while ``presetn`` is low. An access whose setup phase
 fell before the APB side left reset (its access phase is the first phase the
@@ -101,9 +118,10 @@ An access ends with ``apb_pslverr`` high, read data 0 and no effect:
   while a write waits for the core,
 * a ``PRED_COMMIT`` write with a channel number of ``CHANNELS`` or more.
 
-After an APB reset the mirror and the snapshot are reloaded from the core.
-Until that is done, which takes a few cycles of both clocks, accesses to core
-registers wait.
+After an APB reset the mirror and the snapshot are reloaded from the core by
+the first status update (section Register map). Until that is done
+(``STATUS.MIRROR_VALID`` reads 0), accesses to core registers that do not end
+in an error wait.
 
 Register map
 ------------
@@ -143,15 +161,31 @@ Register       Offset  Kind   Rst         Fields
 ``FILL``       +0xC    RO S   0           [10:0] history fill count
 =============  ======  =====  ==========  =========================================================
 
-Kinds: P is held in the ``pclk`` domain and reset by ``presetn``. C is a
-core register: the core holds it, a write goes to the core through the
-handshake and completes when the core has taken it, and a read returns the
-APB side's mirror. S is a status register that the core snapshots
-continuously, so a read shows a value a few cycles old (at most about 600 ns).
-Bits not listed read 0 and ignore writes, and a write to a read-only register
-ends OKAY with no effect. The response to a core register access is decided
-from ``apb_psel`` and the slave's own ready register, so ``apb_penable`` is
-not needed and is not read.
+Kinds: P is held in the ``pclk`` domain and reset by ``presetn``. C is a core
+register: the core holds it, a write goes to the core through the handshake
+and completes when the core has taken it, and a read returns the APB side's
+mirror. S is a status register that the core snapshots continuously: a read
+shows a value that the core held at most 10 ``clk`` periods plus 12 ``pclk``
+periods (327 ns) before the edge that ends its setup phase (the status age
+bound), and the APB side takes a new snapshot (a status update) at least every
+9 ``clk`` plus 8 ``pclk`` periods (238 ns). The first update after ``presetn``
+rises comes at most 15 ``pclk`` plus 5 ``clk`` periods (344 ns) later if the
+core is out of reset, and the first after the core's internal reset ends at
+most 8 ``pclk`` plus 5 ``clk`` periods (204 ns) later. These bounds count
+three edges of its clock for each two-flop synchronizer of the snapshot
+handshake and one edge for each registered step, with both clocks at their
+rated periods. Bits not listed read 0 and ignore writes, and a write to a
+read-only register ends OKAY with no effect. The response to a core register
+access is decided from ``apb_psel`` and the slave's own ready register, so
+``apb_penable`` is not needed and is not read.
+
+``STATUS.CORE_RESET`` is 1 from at most 3 ``pclk`` periods after ``rst_n``
+falls until at most 3 ``pclk`` periods after the internal reset ends.
+``CORE_WAS_RESET`` is set at every ``pclk`` edge at which ``CORE_RESET`` is 1,
+so a write of 1 clears it only once ``CORE_RESET`` is 0. After both resets it
+reads 1 only if ``presetn`` rose while ``CORE_RESET`` was 1. ``MIRROR_VALID``
+is 0 from the fall of ``presetn`` until the first snapshot after the release
+has reloaded the mirror, and 1 otherwise. A core reset leaves it unchanged.
 
 Predicts
 ~~~~~~~~
@@ -162,9 +196,10 @@ The core takes it as pending for that arm and loads it at the dump event that
 starts the target dump, so the predict applies from the first sample of that
 dump. The target must still be ahead: when the core's dump count already
 equals the target or has passed it, the predict is refused and
-``PRED_STATUS.LATE`` of the channel is set. ``LATE`` is cleared when a later
-predict for the channel is taken. The staging registers keep their values, so
-the arms of a channel can share fields.
+``PRED_STATUS.LATE`` of the channel is set. A refused predict changes nothing
+but ``LATE``, and a predict pending for the arm stays pending. ``LATE`` is
+cleared when a later predict for the channel is taken. The staging registers
+keep their values, so the arms of a channel can share fields.
 
 Where requests meet
 -------------------
@@ -211,11 +246,13 @@ Reset                     Effect
                           configuration and predicts are cleared. ``rec_valid`` is low and ``smp_valid``
                           is ignored until the internal reset ends: with R the first ``clk`` edge that
                           samples ``rst_n`` high, a sample can be accepted from edge R + 18 on.
-                          On the APB side ``STATUS.CORE_RESET`` is set while the flag is seen,
-                          ``STATUS.CORE_WAS_RESET`` is set and the mirror takes the reset values.
+                          On the APB side ``STATUS.CORE_RESET`` and ``STATUS.CORE_WAS_RESET`` are set,
+                          as timed under the register map, and the mirror and the snapshot take the
+                          reset values.
 ``presetn`` low           The APB side resets: staging, ``STATUS`` and the response registers. The core
                           keeps running and keeps its configuration. After the release the mirror and
-                          snapshot are reloaded from the core before any core register access completes.
+                          snapshot are reloaded from the core before any core register access ends
+                          without an error.
 ========================  ==============================================================================
 
 Neither reset ever leaves the other side with part of a transfer: a
@@ -240,18 +277,18 @@ Register       Offset  Kind   Rst  Fields at ``sbt4_eco1``
                                    channel c (write 1 to clear)
 =============  ======  =====  ===  ==================================================================
 
-The APB side takes a new snapshot of the status registers from the core
-every 600 ns or sooner (a status update). ``LOST_U`` of channel c is set at
-the ``pclk`` edge that takes an update in which ``LOCK_U`` of the channel is 0
-while the snapshot before it held 1, and in which the channel's ``FILL`` is
-above 0. ``LOST_L`` is set in the same way from ``LOCK_L``. A flag stays set
-until you write 1 to its bit of ``STATUS`` or ``presetn`` is asserted. Writing
-0 to a bit leaves it as it is. A lock changes at most once a dump (17.8 us),
-so every fall of a lock that the core held at a dump boundary reaches the
-snapshot and sets the flag. Like every response, a ``STATUS`` access is
-decided at the edge that ends its setup phase: a read returns the flags as
-they were just before that edge, and a write clears at that edge. A flag set
-at that edge is therefore shown by the next read.
+The flags are set by status updates (section Register map, under the kinds of
+register). ``LOST_U`` of channel c is set at the ``pclk`` edge that takes an
+update in which ``LOCK_U`` of the channel is 0 while the snapshot before it
+held 1, and in which the channel's ``FILL`` is above 0. ``LOST_L`` is set in
+the same way from ``LOCK_L``. A flag stays set until you write 1 to its bit of
+``STATUS`` or ``presetn`` is asserted. Writing 0 to a bit leaves it as it is.
+A lock changes at most once a dump (17.8 us), so every fall of a lock that the
+core held at a dump boundary reaches the snapshot and sets the flag. Like
+every response, a ``STATUS`` access is decided at the edge that ends its setup
+phase: a read returns the flags as they were just before that edge, and a
+write clears at that edge. A flag set at that edge is therefore shown by the
+next read.
 
 To collect the flags, read ``STATUS`` and write back the value that you read,
 which clears only the flags that you have seen. A fall of the same arm between
@@ -287,12 +324,14 @@ Reset at ``sbt4_eco1``            Effect on the flags
                                   through the core-reset flag, not through an update, and
                                   ``CORE_WAS_RESET`` reports it. After the core leaves reset every lock
                                   is 0, so the next update shows no fall. A fall that the core made less
-                                  than one snapshot period (about 600 ns) before ``rst_n`` fell may be
-                                  flagged or not, depending on whether its update completed.
+                                  than the status age bound before ``rst_n`` fell may be flagged or not,
+                                  depending on whether its update completed.
 ``presetn`` low                   Every flag is cleared. The snapshot starts again at 0, so the first update
-                                  after the release shows no fall. A lock that falls between the release and
-                                  that first update (the first snapshot period, about 600 ns) is not flagged,
-                                  because the APB side never saw it at 1.
+                                  after the release shows no fall. A lock that falls before the first update
+                                  after the release, which comes within the bound given under the register
+                                  map, may go unflagged: a fall before that update's capture in the core is
+                                  never seen at 1, and a fall between the capture and the update is flagged
+                                  by the next update.
 Access in the first cycle after   After ``presetn``: the access is answered as described under APB, a
 a reset ends                      ``STATUS`` read returns the flags at 0 and a write to it clears nothing.
                                   After the core's internal reset ends: ``STATUS`` and ``ID`` answer with no

@@ -126,11 +126,11 @@ The rate is added once a dump, which gives a rate step of 5.7 mHz/s. Predicts
 are staged over APB with the dump count at which they apply, and they replace
 P, F and R for the first sample of that dump, so software knows the sample
 that a predict belongs to. A predict that arrives at the core when the dump
-count already equals or has passed its target (target minus dump count,
-modulo 2^16, is 0 or at least 2^15) is refused and flagged. One predict can be
-pending for each arm; a later one for the same arm replaces it. A pending
-predict is used at its dump event if the channel is active in the new dump,
-and discarded otherwise.
+count already equals or has passed its target (target minus dump count, modulo
+2^16, is 0 or at least 2^15) is refused and flagged. One predict can be
+pending for each arm; a later one for the same arm replaces it, and a refused
+one leaves it in place. A pending predict is used at its dump event if the
+channel is active in the new dump, and discarded otherwise.
 
 Every 48-bit or 49-bit addition completes within one cycle with no multicycle
 exception. Each arm is updated at most once every four cycles, so the NCO
@@ -442,7 +442,8 @@ changes and the core domain is untouched. An arm's flag is set by a snapshot
 update that shows its lock at 0 where the snapshot held 1, qualified by the
 channel's fill count above 0, because a channel start clears lock and fill
 count at one core edge. A lock changes at most once a dump (17.8 us) and the
-snapshot repeats within about 600 ns, so every fall reaches the snapshot.
+status updates come within the bound of the interface description (section
+Register map), so every fall reaches the snapshot.
 
 The change is made on the released routed ``sbt4`` database, not by a new
 implementation. The frozen RTL, bench, constraints, synthesis and flow scripts

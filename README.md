@@ -164,7 +164,8 @@ Open and known:
 
 Commands take `LEVEL=sbt` (the default), `LEVEL=sbt4`, `LEVEL=sbt4_eco1`,
 `LEVEL=sbt4_compact` or `LEVEL=sbt4_lp`, and each level builds in
-`build/LEVEL`.
+`build/LEVEL`. The locked limits in `signoff/` also hold those of
+`sbt4_spare`, a level that the repository does not build.
 
 | Command | What it does |
 |---|---|
