@@ -171,10 +171,11 @@ bound), and the APB side takes a new snapshot (a status update) at least every
 9 ``clk`` plus 8 ``pclk`` periods (238 ns). The first update after ``presetn``
 rises comes at most 15 ``pclk`` plus 5 ``clk`` periods (344 ns) later if the
 core is out of reset, and the first after the core's internal reset ends at
-most 8 ``pclk`` plus 5 ``clk`` periods (204 ns) later. These bounds count
-three edges of its clock for each two-flop synchronizer of the snapshot
-handshake and one edge for each registered step, with both clocks at their
-rated periods. Bits not listed read 0 and ignore writes, and a write to a
+most 8 ``pclk`` plus 5 ``clk`` periods (204 ns) later, or 344 ns after
+``presetn`` rises if that is later. These bounds count three edges of its
+clock for each two-flop synchronizer of the snapshot handshake and one edge
+for each registered step, with both clocks at their rated periods. Bits not
+listed read 0 and ignore writes, and a write to a
 read-only register ends OKAY with no effect. The response to a core register
 access is decided from ``apb_psel`` and the slave's own ready register, so
 ``apb_penable`` is not needed and is not read.
